@@ -1,0 +1,40 @@
+# THREADS AND CPUS
+# Every run is pinned to its own cores, because several flows share the machine.
+ifndef THREADS
+THREADS := $(shell n=$$(nproc); echo $$(( n < 4 ? n : 4 )))
+endif
+ifndef CPUS
+CPUS := 0-$(shell echo $$(( $(THREADS) - 1 )))
+endif
+PIN := taskset -c $(CPUS)
+
+# COMMANDS
+SYNTHESIS = $(PIN) gatesyn tools/synth.tcl
+LAYOUT = $(PIN) laypnr -no_splash -threads $(THREADS) -exit
+REFERENCE = $(PIN) gatesyn ref --top $(TOP) --threads $(THREADS) $(foreach file,$(LIBERTY),--lib $(file))
+EQUIVALENCE = $(PIN) eqcheck
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
+
+# SYNTHESIS
+# $(1) is the output folder. The summary lines of the run are printed.
+define synthesis
+	mkdir -p $(1)
+	$(SYNTHESIS) $(1) $(RTL) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(1)/synth.log
+endef
+
+# EQUIVALENCE CHECK
+# $(1) is the check's folder, $(2) the layout database. The checker refuses links and inputs in its
+# working folder, so it runs in the real folder with its inputs one level down. The scan outputs are
+# taken off both sides and the taps off the netlist, and the scan enable is held low.
+define equivalence_check
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(REFERENCE) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL) > $(1)/reference.log 2>&1
+	cp -r $(BUILD)/synth/stages $(1)/in/stages
+	EQ_DATABASE=$(2) EQ_NETLIST=$(1)/in/net.v $(LAYOUT) tools/eqcheck_netlist.tcl > $(1)/netlist.log 2>&1
+	sed 's#@LIBERTY@#$(foreach file,$(LIBERTY),'$(file)',)#; s#,\]#]#; s#@THREADS@#$(THREADS)#' tools/eqcheck.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(1)/run.log
+endef
