@@ -20,6 +20,43 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# Drivers and loads of every port, and budgets for the resets and the test ports, which the
+# specification leaves to the block.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.462]
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.924]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2772]
+output_ns = [0.0, 0.2772]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# The capture mode times the memory isolation paths that func and shift both block.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
 # MACROS
 [[macro]]
 name = "fakeram7_128x64"
