@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+-include tests/checks.mk
 
 # SOURCES
 RTL ?= rtl/dvf_pkg.sv $(filter-out rtl/dvf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -24,7 +25,7 @@ LIBERTY := $(foreach vt,LVT SLVT,\
 
 export BUILD LIBERTY THREADS FLOW_HOME
 
-.PHONY: all synth floorplan place report check ci-flow equivalence early picture floorplan-check-case clean FORCE
+.PHONY: all ci synth floorplan place report check ci-flow equivalence early picture floorplan-check-case clean FORCE
 all: report check picture
 
 # CONTENT CHECKSUMS
@@ -118,3 +119,12 @@ picture: doc/placed.png
 
 clean:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks, the flow through placement with its checks and the
+# equivalence proof, then the early constraint check on the placed design.
+SIGNOFF_OUT := $(BUILD)/../signoff
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) ci-flow
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
