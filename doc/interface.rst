@@ -149,7 +149,7 @@ processed with one complete configuration, and a change that spans several regis
 with the commit that follows it.
 
 STATUS bit 0 is set by a commit and cleared when a stream has taken the new committed set. While no
-event arrives it stays set.
+event arrives it stays set. A configuration reset clears it, and a core reset alone leaves it as it is.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~

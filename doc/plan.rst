@@ -56,8 +56,9 @@ Emission of 16 records                                 16
 Total, against 450                                     at most 443
 =====================================================  ==========
 
-The margin is 7 cycles, so every row is a requirement on its unit. The lane's row is the read edge of the macro to the cycle in which the candidate register holds the result: two cycles to
-the lane's broadcast copy and LANE_LATENCY cycles in the lane.
+The margin is 7 cycles, so every row is a requirement on its unit. The lane's row counts from the edge at
+which the macro samples the read address to the cycle in which the candidate register holds the result:
+two cycles to the lane's broadcast copy and LANE_LATENCY cycles in the lane.
 
 Event buffer banks
 ~~~~~~~~~~~~~~~~~~

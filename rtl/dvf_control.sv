@@ -89,9 +89,13 @@ module dvf_control
   end
 
   // COMMIT STATUS
-  // Either reset takes the toggle as well, so STATUS reads 0 after reset.
+  // The loaded toggle follows the configuration reset, which also clears the commit toggle, so a
+  // commit left pending by a core reset alone still shows until a stream takes it.
   always_ff @(posedge clk) begin
-    if (rst | cfg_rst | stream_start) begin
+    if (cfg_rst) begin
+      loaded_toggle_q <= 1'b0;
+    end
+    else if (stream_start) begin
       loaded_toggle_q <= commit_toggle;
     end
   end
