@@ -38,3 +38,9 @@ define equivalence_check
 	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	tail -1 $(1)/run.log
 endef
+
+# SIMULATION
+# $(1) is the bench's top module, $(2) the folder of its generated includes, $(3) the sources.
+# Netlists run without timing, and start from unknown like everything else.
+SIMULATION = $(PIN) poppy sim --threads $(THREADS) --top $(1) -I $(2) $(3)
+SIM_NETLIST = -nospecify
