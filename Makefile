@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
--include tests/checks.mk
+include tests/checks.mk
 
 # SOURCES
 RTL ?= rtl/dvf_pkg.sv $(filter-out rtl/dvf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
