@@ -96,8 +96,8 @@ its severity, the fix now in the specification, and the run or check that covers
        latency is 466 cycles, and each further one adds 16.
      - high
      - The arrival condition is a window: every event's last track falls within the same 121 cycles of its
-       486-cycle slot, so consecutive last tracks are at least 365 cycles apart, above the 363 that no
-       wait needs.
+       486-cycle slot, so consecutive last tracks are at least 366 cycles apart. At one lane an event then
+       waits at most 7 cycles and the wait does not carry over, so the latency stays within 431 cycles.
      - test=latency (late, early and late events in succession).
    * - D5
      - In scan capture the memory isolation register drives the read-data register through the wrapper's

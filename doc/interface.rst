@@ -35,7 +35,7 @@ scan_in            in    8                   scan chain inputs
 scan_out           out   8                   scan chain outputs
 =================  ====  =====  ===========  ==========================================================
 
-NUM_LANES is a parameter of dvf_top, 2 in this design. The event limit N_MAX follows from it:
+NUM_LANES is a parameter of dvf_top, 1 in this design. The event limit N_MAX follows from it:
 26, 36 and 44 tracks for 1, 2 and 3 lanes. The BUILD register gives both.
 
 Track input
@@ -72,19 +72,20 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Events at the limit that are offered back to back are taken at one every S(N_MAX, L) + 22 cycles, where
-S is the length of the pair stream (doc/plan.rst). That is 364 cycles at two lanes, against one event every
+S is the length of the pair stream (doc/plan.rst). That is 373 cycles at one lane, against one event every
 486 cycles.
 
-An event's last vertex record leaves at most 450 cycles after its last track word was taken, provided that
-events keep the arrival condition: one event is offered in each slot of 486 cycles, and every event's
-last track word is taken within the same window of 121 cycles of its slot. The window may lie anywhere in
-the slot, but it is the same for every event.
+An event's last vertex record leaves at most 450 cycles after its last track word was taken (431 in this
+design), provided that events keep the arrival condition: one event is offered in each slot of 486
+cycles, and every event's last track word is taken within the same window of 121 cycles of its slot. The
+window may lie anywhere in the slot, but it is the same for every event.
 
 Vertex output
 -------------
 
 Each event sends between 1 and 16 records on consecutive cycles, in descending score order, with vtx_last
-on the final one. Records of different events never interleave. There is no back-pressure.
+on the final one. Records of different events never interleave. There is no back-pressure. vtx_data and
+vtx_last carry no meaning while vtx_valid is low.
 
 ======  ============  ======  ========================================================
 Bits    Field         Format  Meaning
@@ -155,8 +156,10 @@ AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 - AW and W are taken independently; the slave holds one of each. B follows one cycle after both are
-  held, and the next write address and data can be taken once B is accepted.
+  held. While B waits, the next write address and data can be taken and held, and their B follows
+  once the first is accepted.
 - R follows one cycle after AR. The next read address is taken once R is accepted.
+- arready, awready and wready are high in the first cycle after a configuration reset ends.
 - A read and a write taken in the same cycle proceed independently. When they name the same register,
   the read returns the value from before the write.
 - All ready and valid outputs are low while the registered configuration reset acts.

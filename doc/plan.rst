@@ -36,7 +36,8 @@ later j. Every pair is formed once, and each group costs one load cycle. The str
 
 and an event with no stored track takes one marker cycle. S(36, 2) = 342, S(26, 1) = 351 and
 S(44, 3) = 345; one more track gives 361, 378 and 360. The event limit N_MAX is the largest N whose stream
-fits in 351 cycles, which the latency budget below sets. We use L = 2, so N_MAX = 36.
+fits in 351 cycles, which the latency budget below sets. The first synthesis set L = 1 (runs/ gives the
+counts), so N_MAX = 26 and a full event's stream lasts 351 cycles.
 
 Candidates are folded in a fixed order, by group, then partner index, then lane. Folding and eviction
 depend on order, and the model follows the same order.
@@ -44,21 +45,24 @@ depend on order, and the model follows the same order.
 Latency budget
 ~~~~~~~~~~~~~~
 
-=====================================================  ==========
-Step, for the event's last track                       Cycles
-=====================================================  ==========
-Conditioner, acceptance to buffer write                at most 14
-Bank swap (the bank turns full, the stream may start)  1
-Pair stream, first to last read, S - 1                 at most 350
-Lane, buffer read to scored candidate                  at most 56
-Merge of the last candidate                            at most 6
-Emission of 16 records                                 16
-Total, against 450                                     at most 443
-=====================================================  ==========
+=====================================================  ==========  ======
+Step, for the event's last track                       Budget      Design
+=====================================================  ==========  ======
+Conditioner, acceptance to buffer write                at most 14  12
+Bank swap and stream start                             1           4
+Pair stream, first to last read, S - 1                 at most 350 350
+Lane, buffer read to scored candidate                  at most 56  39
+Merge of the last candidate (to the first record)      at most 6   4
+Emission of the remaining records (16 in all)          16          15
+Total, against 450                                     at most 443 424
+=====================================================  ==========  ======
 
-The margin is 7 cycles, so every row is a requirement on its unit. The lane's row counts from the edge at
-which the macro samples the read address to the cycle in which the candidate register holds the result:
-two cycles to the lane's broadcast copy and LANE_LATENCY cycles in the lane.
+The margin is 7 cycles, so every row is a requirement on its unit, unless another row gives the cycles
+back. The design's bank swap takes 4 cycles (the write, the bank turning full, the stream start and the
+first read), which the conditioner and the lane give back. The lane's row counts from the edge at which
+the macro samples the read address to the cycle in which the candidate register holds the result: two
+cycles to the lane's broadcast copy and LANE_LATENCY = 37 cycles in the lane. The design column is for
+L = 1 and an event that does not wait; the latency run of the testbench measures it.
 
 Event buffer banks
 ~~~~~~~~~~~~~~~~~~
@@ -91,25 +95,27 @@ shadow.
 Throughput
 ~~~~~~~~~~
 
-Events at the limit offered back to back are taken at one every S + 22 cycles, which is 364, 373 and 367
-cycles for 2, 1 and 3 lanes, against 486. The conditioner accepts a word a cycle, so the 36 words of an
-event take 36 cycles, and the next event's words wait only for a bank.
+Events at the limit offered back to back are taken at one every S + 22 cycles, which is 373 cycles at
+one lane (364 and 367 at two and three), against 486. The conditioner accepts a word a cycle, so the 26
+words of an event take 26 cycles, and the next event's words wait only for a bank.
 
 Arrival condition
 ~~~~~~~~~~~~~~~~~
 
-The 450-cycle latency holds when an event's stream can start as soon as its bank is full. If an event's
-last track is taken at cycle T, its bank is full and its stream can start at T + 15, its last read is at
-T + S + 14, and the next stream may start at T + S + 36. The next event, with its last track at T', can
-start at T' + 15, so it never waits when T' - T >= S + 21, which is 363 cycles at the limit (S = 342) and
-less for smaller events.
+The latency above holds when an event's stream can start as soon as its bank is full. If an event's last
+track is taken at edge T, its first read is at T + 15 and its last at T + S + 14, and the next stream's
+first read may come 23 edges later, at T + S + 37. The next event, with its last track at T', has its
+first read at T' + 15 if it does not wait, so it waits max(0, S + 22 - (T' - T)) cycles. At the limit
+that is 373 - (T' - T) at one lane.
 
-We state the condition as a window rather than as a gap between two events, because gaps of the least
-permitted size accumulate delay once one event has waited. One event is offered in each slot of 486
-cycles, and every event's last track is taken within the same window of 121 cycles of its slot. Any two
-consecutive last tracks are then at least 486 - 121 = 365 cycles apart, which exceeds 363, so by induction
-no event waits and each keeps the budget above. The testbench runs late, early and late events in
-succession at the window's edges.
+We state the arrival condition as a window rather than as a gap between two events, because gaps of the
+least permitted size accumulate delay once one event has waited. One event is offered in each slot of
+486 cycles, and every event's last track is taken within the same window of 121 cycles of its slot
+(offsets 0 to 120 from a fixed point of the slot). Two consecutive last tracks are then at least
+486 - 120 = 366 cycles apart, so an event waits at most 373 - 366 = 7 cycles. A wait does not carry
+over: a slot gives back 486 - 373 = 113 cycles, more than the 7 that any event can owe. The worst
+latency is therefore 424 + 7 = 431 cycles against 450. At two lanes (S + 22 = 364) no event would wait.
+The testbench runs late, early and late events in succession at the window's edges.
 
 Units
 -----
@@ -130,9 +136,9 @@ AXI4-Lite slave            ``dvf_axil_regs``       with control  registers, comm
 =========================  ======================  ============  ===============================================
 
 The requirements estimate the merge unit at 5,000 cells. Taking two candidates a cycle needs 32 window
-tests, so we plan 7,000 cells, and the total at L = 2 is about 50,000 cells before scan. The first
-synthesis sets NUM_LANES to the lane count nearest the requirements' 48,000 cells (runs/ records the
-counts).
+tests, so we planned 7,000 cells and about 50,000 in all at L = 2. The first synthesis gave 96,090
+cells at two lanes and 55,406 at one, so NUM_LANES = 1, the count nearest the requirements' 48,000
+cells (runs/ records the counts by unit).
 
 The broadcast partner word fans out to the first stage of every lane. The pair generator keeps one
 register copy for each lane, placed at that lane's entry, and synthesis keeps the copies apart.

@@ -236,7 +236,8 @@
     end
     s_axi_awvalid = 1'b0;
 
-    // reset with every channel offered
+    // Reset with every request channel offered. RREADY is held low to keep the read owed when the
+    // reset acts.
     cfg_rst_n = 1'b0;
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = ADDR_R_MAX;
@@ -245,7 +246,6 @@
     s_axi_wstrb = 4'hF;
     s_axi_arvalid = 1'b1;
     s_axi_bready = 1'b1;
-    s_axi_rready = 1'b1;
     repeat (3)
       cfg_tick();
     cfg_rst_n = 1'b1;
@@ -330,6 +330,81 @@
       $display("CHECKED read and write of 0x%03h in one cycle: the read returned the old value", addr);
   endtask
 
+  // The second address is offered as soon as the first is taken and waits there while the first write
+  // gets its data and response.
+  task automatic write_address_early(input logic [31:0] first_value, input logic [31:0] second_value);
+    bit taken;
+    bit aw_fire;
+    bit b_fire;
+    bit b_seen;
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+    first_response = 2'bxx;
+    second_response = 2'bxx;
+    cfg_tick();
+    write_pending = 1'b1;
+
+    // first address, then the second one held on the channel
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = ADDR_R_MIN;
+    taken = 1'b0;
+    while (!taken) begin
+      taken = s_axi_awready === 1'b1;
+      cfg_tick();
+    end
+    s_axi_awaddr = ADDR_R_MAX;
+    repeat (3)
+      cfg_tick();
+
+    // first data and response, while the second address waits
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = first_value;
+    s_axi_wstrb = 4'hF;
+    taken = 1'b0;
+    while (!taken) begin
+      taken = s_axi_wready === 1'b1;
+      cfg_tick();
+    end
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    b_seen = 1'b0;
+    while (!b_seen || s_axi_awvalid) begin
+      b_fire = !b_seen && s_axi_bvalid === 1'b1;
+      aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      if (b_fire)
+        first_response = s_axi_bresp;
+      cfg_tick();
+      b_seen |= b_fire;
+      if (aw_fire)
+        s_axi_awvalid = 1'b0;
+    end
+
+    // second data and response
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = second_value;
+    taken = 1'b0;
+    while (!taken) begin
+      taken = s_axi_wready === 1'b1;
+      cfg_tick();
+    end
+    s_axi_wvalid = 1'b0;
+    b_fire = 1'b0;
+    while (!b_fire) begin
+      b_fire = s_axi_bvalid === 1'b1;
+      if (b_fire)
+        second_response = s_axi_bresp;
+      cfg_tick();
+    end
+    s_axi_bready = 1'b0;
+    write_pending = 1'b0;
+
+    if (first_response !== OKAY || second_response !== OKAY)
+      fail($sformatf("writes with the second address offered early answered %b and %b", first_response,
+                     second_response));
+    reg_check(ADDR_R_MIN, first_value, "first write, with the next address waiting");
+    reg_check(ADDR_R_MAX, second_value, "second write, its address offered early");
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [31:0] expected;
@@ -393,7 +468,8 @@
     r_delay = 3;
     reg_check(ADDR_R_MIN, 32'h6, "write with address before data");
     r_delay = 0;
-    $display("CHECKED address before data, data before address, held responses");
+    write_address_early(32'h0000_0123, 32'h0000_0456);
+    $display("CHECKED address before data, data before address, held responses, the next address early");
 
     // two commits before a stream: event 0 takes the second
     program_config(0);
