@@ -40,3 +40,5 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - die 187.76 x 117.45 um, 53.4%
 
 .. _lane_count.rst: lane_count.rst
+
+function.rst records the bench, coverage and mutant runs.
