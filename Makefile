@@ -25,7 +25,8 @@ LIBERTY := $(foreach vt,LVT SLVT,\
 
 export BUILD LIBERTY THREADS FLOW_HOME
 
-.PHONY: all ci synth floorplan place report check ci-flow equivalence early picture floorplan-check-case clean FORCE
+.PHONY: all ci synth floorplan place cts route gds report final-report clock-report clock-report-case check ci-flow \
+	equivalence early picture floorplan-check-case signoff clean FORCE
 all: report check picture
 
 # CONTENT CHECKSUMS
@@ -63,8 +64,46 @@ $(eval $(call stage,place,$(BUILD)/pdn.odb,$(SDC)))
 $(eval $(call stage,scan_stitch,$(BUILD)/place.odb))
 $(eval $(call stage,place_repair,$(BUILD)/scan_stitch.odb,$(SDC)))
 
+# CLOCK TREE, ROUTING AND FILL
+# The router takes eight threads on cores of its own. The command is expanded when the recipe runs, so
+# that the private setting holds for the routing stages alone and not for the stages built on the way.
+ROUTE_THREADS ?= 8
+ROUTE_CPUS ?= 4-11
+TIMED := $(SDC) flow/scenes.tcl flow/stage_checks.tcl
+define routing_stage
+$(eval $(call inputs,$(1),flow/$(1).tcl $(SETTINGS) $(TIMED) $(2),$(2)))
+$(BUILD)/$(1).odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/$(1).odb: private PIN = taskset -c $(ROUTE_CPUS)
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	$$(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,cts,$(BUILD)/place_repair.odb,$(TIMED)))
+$(eval $(call routing_stage,global_route,$(BUILD)/cts.odb))
+$(eval $(call routing_stage,detail_route,$(BUILD)/global_route.odb))
+$(eval $(call stage,finish,$(BUILD)/detail_route.odb))
+
+FINAL := $(BUILD)/final
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(BUILD)/finish.odb
+	@test -f $@
+
+# GDS
+# The kit's cells are merged into the routed DEF as instances. The SRAMs have no layout and stay empty.
+GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram7_256x34.lef
+$(eval $(call inputs,gds,flow/gds.py $(FINAL)/$(TOP).def,$(FINAL)/$(TOP).def))
+$(FINAL)/$(TOP).gds: $(BUILD)/gds.inputs
+	$(PIN) python3 flow/gds.py --platform $(PLATFORM) --def $(FINAL)/$(TOP).def --lef $(LEF) \
+		--cells $(GDS_CELLS) --black-box fakeram7_128x64 fakeram7_256x34 --top $(TOP) --out $@ \
+		> $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place_repair.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/detail_route.odb
+gds: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
 
 # REPORTS
 $(eval $(call inputs,report,flow/report.tcl $(SETTINGS) $(SDC) $(BUILD)/place_repair.odb,$(BUILD)/place_repair.odb))
@@ -73,6 +112,26 @@ $(BUILD)/reports/summary.txt: $(BUILD)/report.inputs
 	cat $@
 
 report: $(BUILD)/reports/summary.txt
+
+# The routed design is timed on extracted wires in every mode and corner, with its area and Vt mix.
+$(eval $(call inputs,final_report,flow/final_report.tcl $(SETTINGS) $(TIMED) $(BUILD)/finish.odb,$(BUILD)/finish.odb))
+$(BUILD)/reports/final.txt: $(BUILD)/final_report.inputs
+	$(LAYOUT) flow/final_report.tcl > $(BUILD)/final_report.log 2>&1 || { tail -20 $(BUILD)/final_report.log; exit 1; }
+
+final-report: $(BUILD)/reports/final.txt
+
+# CLOCK TREES
+# Both trees and the registers at the ports, against 5% of the core_clk period. The bad input that
+# the report must refuse is a limit of 1 ps.
+CLOCK_SKEW_LIMIT ?= 46
+clock-report: $(BUILD)/finish.odb
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 \
+		|| { grep '^FAIL' $(BUILD)/clock_report.log | head -20; exit 1; }
+	grep -E '^(core_clk|cfg_clk|trees|clock report)' $(BUILD)/clock_report.log
+
+clock-report-case: $(BUILD)/finish.odb
+	! CLOCK_SKEW_LIMIT=1 $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clock_report_case.log 2>&1
+	grep '^FAIL' $(BUILD)/clock_report_case.log
 
 # CHECKS
 # Constraints are checked in every mode, and the placed design against the floorplan and scan targets.
@@ -128,3 +187,19 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
+
+# SIGN-OFF
+# The whole run of the sign-off command on the rebuilt GDS, then the project's own checks on the routed
+# netlist and database. The checks run whatever the command says, and the command's exit code is kept
+# for the last line. It stands on a line of its own, so that make -n only prints it.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CPUS ?= 4-11
+OWN_CHECKS := checks clock-report final-report
+signoff: leakage
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP); \
+		echo $$? > $(BUILD)/signoff.status
+	$(MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(LEAKAGE)/$(TOP).v VT_DESIGN=$(BUILD)/leakage.odb VT_STAGE=leakage
+	exit $$(cat $(BUILD)/signoff.status)
+
+# LEAKAGE PASS AND HAND-OFF VIEWS
+include flow/handoff.mk

@@ -40,6 +40,29 @@ set site_width 0.054
 set linear [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
 set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect_ratio * $core_target)) / (2.0 * $aspect_ratio)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# The SRAMs' signal pins on M4 can be reached only on M4 tracks. Bank A hangs from the top of the core
+# and bank B, mirrored, stands on its bottom, so one track pattern meets both banks only where the core
+# height is twice the pin's distance from the macro's top, modulo the track pitch. The row count moves
+# to the nearest such height, and the M4 tracks are laid through the pins once the rows exist.
+set sram [$db findMaster fakeram7_128x64]
+foreach mterm [$sram getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        set pin_box [$mterm getBBox]
+        break
+    }
+}
+set pin_from_top [expr {[$sram getHeight] - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set rows [expr {round($core_height / $row_height)}]
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    if {(($rows + $step) * $row_dbu - 2 * $pin_from_top) % $m4_pitch == 0} {
+        set rows [expr {$rows + $step}]
+        break
+    }
+}
+set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
@@ -50,6 +73,12 @@ initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternX 0] x_origin x_count x_pitch
+set m4_offset [expr {(round($core_margin * $dbu) + $pin_from_top) % $m4_pitch}]
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset [expr {double($x_origin % $x_pitch) / $dbu}] -x_pitch [expr {double($x_pitch) / $dbu}] \
+    -y_offset [expr {double($m4_offset) / $dbu}] -y_pitch [expr {double($m4_pitch) / $dbu}]
 
 # MACROS
 proc find_macro {pattern} {

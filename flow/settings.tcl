@@ -27,3 +27,23 @@ set chain_count 8
 set scan_cell_pattern {^DFFHQNx([1-3])_ASAP7_75t_(L|SL|R)$}
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 40                    ;# scan enable sinks per buffer
+
+# TIMING
+set timing_modes {func shift capture}
+set setup_margin 10                   ;# ps kept in hand by repair before routing
+set hold_margin 10                    ;# ps, for the difference from sign-off's extraction
+set slvt_limit 0.25                   ;# share of standard cells
+set slvt_reserve 0.01                 ;# repair stops taking SLVT this close to the limit
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30                 ;# ps
+set clock_max_slew 60                 ;# ps
+
+# ROUTING
+set routing_adjustment 0.25           ;# share of each signal layer's tracks kept from the global router
+set route_setup_margin 5              ;# ps kept in hand by repair on global routes
+
+# FINISH
+set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}  ;# one of each Vt, since fill takes the Vt of its neighbours

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/dvf_top/synth/dvf_top.v"
-def = "build/dvf_top/final/dvf_top.def"
-gds = "build/dvf_top/final/dvf_top.gds"
+def = "build/dvf_top/leakage/dvf_top.def"
+gds = "build/dvf_top/leakage/dvf_top.gds"
 
 # MODES
 [[mode]]
@@ -73,6 +73,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops and stitched into eight chains after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, which differ in bit 1 of the response alone"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no register has a field above bit 15 and unused bits ignore writes, so the upper half of the write data and its strobes are not read"
+
 # UNIT BENCHES
 [[extra_bench]]
 top = "dvf_lane_tb"
@@ -84,5 +97,8 @@ top = "dvf_merge_tb"
 files = ["tb/dvf_merge_tb.sv"]
 plusargs = ["+test=merge"]
 
+# The chip's grid joins the block on its M9 straps, which are the block's supply pins, along their
+# whole length. The block is therefore fed over those pins, as the drop check does without sources, and
+# the chip's drop down to the straps is the chip's share of the limit.
 [power]
 workload = "test=workload"

@@ -1,0 +1,136 @@
+source flow/settings.tcl
+
+set handoff $::env(BUILD)/handoff
+set work $::env(BUILD)/handoff_work
+
+switch $::env(HANDOFF_STEP) {
+    views {
+        read_db $::env(BUILD)/leakage.odb
+        set ::clock_tree_built 1
+        source flow/scenes.tcl
+
+        # ABSTRACT
+        # Every layer that the block uses is closed over its whole area, since the top routes only on M8 and M9.
+        write_abstract_lef -bloat_occupied_layers $handoff/dvf_top.lef
+
+        # CONSTRAINTS BY MODE
+        # The constraints are written as the session resolved them, with the reference registers of
+        # the port delays. The driving cell loses its library, which names whichever corner was read
+        # first. The timing views take the functional file without driving cells, because the model
+        # would count the driver into every arc.
+        foreach mode $timing_modes {
+            write_sdc -mode $mode $work/$mode.sdc
+            set source [open $work/$mode.sdc]
+            set lines [split [read $source] \n]
+            close $source
+            set output [open $handoff/dvf_top_$mode.sdc w]
+            foreach line $lines {
+                puts $output [regsub {^(set_driving_cell) -library \S+} $line {\1}]
+            }
+            close $output
+        }
+        set output [open $work/view.sdc w]
+        foreach line [split [exec cat $handoff/dvf_top_func.sdc] \n] {
+            if {![string match set_driving_cell* $line]} {
+                puts $output $line
+            }
+        }
+        close $output
+    }
+
+    model {
+        # TIMING VIEW OF ONE CORNER
+        # One corner is loaded a session, or the fast view takes the slow clock-to-output times.
+        set corner $::env(HANDOFF_CORNER)
+        read_db $::env(BUILD)/leakage.odb
+        foreach file $::env(LIBERTY) {
+            read_liberty [string map [list _SS_ _[string toupper $corner]_] $file]
+        }
+        read_sdc $work/view.sdc
+
+        # The platform's rules hold one process corner, so the wires of every corner are the same.
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        set spef [expr {$corner eq "tt" ? "$work" : "$handoff"}]/dvf_top_$corner.spef
+        write_spef $spef
+        read_spef $spef
+        report_checks -path_delay min_max -digits 1
+        write_timing_model -library_name dvf_top_$corner -cell_name dvf_top $handoff/dvf_top_$corner.lib
+    }
+
+    lef_check {
+        # ABSTRACT READ BACK
+        read_lef $lef_dir/asap7_tech_1x_201209.lef
+        read_lef $handoff/dvf_top.lef
+        set master [[ord::get_db] findMaster dvf_top]
+        if {$master eq "NULL" || ![$master isBlock]} {
+            error "handoff: the abstract has no block dvf_top"
+        }
+        set ports [regexp -inline -line {^PINS (\d+) ;} [exec cat $::env(BUILD)/leakage/dvf_top.def]]
+        set pins [llength [$master getMTerms]]
+        puts [format "lef: dvf_top %.3f x %.3f um, %d pins, %d ports in the DEF" \
+            [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] $pins [lindex $ports 1]]
+        if {$pins != [lindex $ports 1]} {
+            error "handoff: the abstract has $pins pins for [lindex $ports 1] ports"
+        }
+    }
+
+    liberty_check {
+        # TIMING VIEWS READ BACK
+        foreach corner {ss tt ff} {
+            read_liberty $handoff/dvf_top_$corner.lib
+            set cell [get_lib_cells dvf_top_$corner/dvf_top]
+            set pins [llength [get_lib_pins dvf_top_$corner/dvf_top/*]]
+            set arcs [llength [$cell timing_arc_sets]]
+            puts "liberty: dvf_top_$corner $pins pins, $arcs arc sets"
+            if {$arcs == 0} {
+                error "handoff: the $corner view has no timing arcs"
+            }
+        }
+    }
+
+    spef_check {
+        # PARASITICS ON EVERY NET
+        set corner $::env(HANDOFF_CORNER)
+        foreach file $::env(LIBERTY) {
+            read_liberty [string map [list _SS_ _[string toupper $corner]_] $file]
+        }
+        read_verilog $handoff/dvf_top.v
+        link_design dvf_top
+        read_spef $handoff/dvf_top_$corner.spef
+
+        # A driver whose net has no load gets no wire from the router, and so no parasitics.
+        with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+        set unloaded 0
+        set missing {}
+        foreach line [split $report \n] {
+            if {![string match " *" $line]} continue
+            set pin [sta::find_pin [string trim $line]]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && [llength [get_pins -of_objects $net]] == 1 && [get_ports -quiet -of_objects $net] eq ""} {
+                incr unloaded
+            } else {
+                lappend missing [string trim $line]
+            }
+        }
+        puts "spef: dvf_top_$corner.spef, [llength [get_nets *]] nets, $unloaded drivers without a load\
+            and [llength $missing] others without parasitics"
+        if {[llength $missing]} {
+            puts [join [lrange $missing 0 19] \n]
+            error "handoff: dvf_top_$corner.spef leaves nets without parasitics"
+        }
+
+        # CONSTRAINTS READ BACK
+        # The functional file times the delivered netlist and parasitics, for comparison with the
+        # layout tool's own figures. The test modes are read on top of it only to find errors.
+        read_sdc $handoff/dvf_top_func.sdc
+        puts [format "sta: func at %s, setup wns %.1f ps, hold wns %.1f ps" $corner \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+        foreach mode {shift capture} {
+            read_sdc $handoff/dvf_top_$mode.sdc
+        }
+    }
+
+    default {
+        error "handoff: no step $::env(HANDOFF_STEP)"
+    }
+}
