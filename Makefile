@@ -27,7 +27,7 @@ export BUILD LIBERTY THREADS FLOW_HOME
 
 .PHONY: all ci synth floorplan place cts route gds report final-report clock-report clock-report-case check ci-flow \
 	equivalence early picture floorplan-check-case signoff clean FORCE
-all: report check picture
+all: report check
 
 # CONTENT CHECKSUMS
 # A stage runs again only when the checksum of its inputs changes, not when a file is merely touched.
@@ -170,11 +170,13 @@ early: $(BUILD)/place_repair.odb
 	$(PIN) signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def
 
 # PICTURE
-$(eval $(call inputs,picture,flow/picture.tcl $(BUILD)/place_repair.def,$(BUILD)/place_repair.odb))
-doc/placed.png: $(BUILD)/picture.inputs
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ DEF=$(BUILD)/place_repair.def $(PIN) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+# The routed layout after the leakage pass, cut to 64 colours to keep the file small.
+$(eval $(call inputs,picture,flow/picture.tcl $(BUILD)/leakage/$(TOP).def,$(BUILD)/leakage/$(TOP).def))
+doc/layout.png: $(BUILD)/picture.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/layout.png DEF=$(BUILD)/leakage/$(TOP).def $(PIN) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/layout.png -colors 64 PNG8:$@
 
-picture: doc/placed.png
+picture: doc/layout.png
 
 clean:
 	rm -rf $(BUILD)
@@ -184,7 +186,7 @@ clean:
 # equivalence proof, then the early constraint check on the placed design.
 SIGNOFF_OUT := $(BUILD)/../signoff
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
 

@@ -8,9 +8,7 @@ read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram7_256x34.lef
 read_def $::env(DEF)
 
-# The cells are shown as a density map, which keeps the file small.
 save_image -width 720 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {{Heat Maps/Placement Density} true} \
     $::env(PICTURE)

@@ -39,6 +39,28 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 55,406 before scan, 57,236 placed
      - die 187.76 x 117.45 um, 53.4%
 
+   * - `first_full_pass.rst`_, before the leakage pass
+     - aa971b8
+     - whole sign-off
+     - +27.5
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 61,256 placed
+     - 55.3% after routing
+   * - `first_full_pass.rst`_, leakage pass
+     - aa971b8
+     - leakage pass (flow's timing)
+     - +19.1
+     - 0
+     - +2.5 (FF)
+     - 0
+     - not run
+     - RVT 36.0%, SLVT 19.5%
+     - TT cell leakage 177 to 149 uW
+
 .. _lane_count.rst: lane_count.rst
+.. _first_full_pass.rst: first_full_pass.rst
 
 function.rst records the bench, coverage and mutant runs.
