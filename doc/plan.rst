@@ -45,17 +45,17 @@ depend on order, and the model follows the same order.
 Latency budget
 ~~~~~~~~~~~~~~
 
-=====================================================  ==========  ======
-Step, for the event's last track                       Budget      Design
-=====================================================  ==========  ======
-Conditioner, acceptance to buffer write                at most 14  12
-Bank swap and stream start                             1           4
-Pair stream, first to last read, S - 1                 at most 350 350
-Lane, buffer read to scored candidate                  at most 56  39
-Merge of the last candidate (to the first record)      at most 6   4
-Emission of the remaining records (16 in all)          16          15
-Total, against 450                                     at most 443 424
-=====================================================  ==========  ======
+=====================================================  ===========  ======
+Step, for the event's last track                       Budget       Design
+=====================================================  ===========  ======
+Conditioner, acceptance to buffer write                at most 14   12
+Bank swap and stream start                             1            4
+Pair stream, first to last read, S - 1                 at most 350  350
+Lane, buffer read to scored candidate                  at most 56   39
+Merge of the last candidate (to the first record)      at most 6    4
+Emission of the remaining records (16 in all)          16           15
+Total, against 450                                     at most 443  424
+=====================================================  ===========  ======
 
 The margin is 7 cycles, so every row is a requirement on its unit, unless another row gives the cycles
 back. The design's bank swap takes 4 cycles (the write, the bank turning full, the stream start and the
@@ -238,9 +238,9 @@ vertices. The results of its last run stand in runs/.
 Lane stages
 ~~~~~~~~~~~
 
-The divide and root chain sets the lane's depth. We plan about two quotient or root bits a stage, so the
-24-bit root takes 12 stages and the 20-bit quotients 10, and the lane fits its budget with one of each in
-series. The stage map of ``dvf_lane`` is:
+The divide and root chain sets the lane's depth. At two quotient or root bits a stage, the 25-bit root
+takes 12 stages and each 20-bit quotient 10, and the lane fits its budget with one of each in series.
+Stage k holds a pair k cycles after its broadcast copy:
 
 .. include:: lane_stages.rst
 

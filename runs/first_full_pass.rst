@@ -66,15 +66,15 @@ database, most slack first, giving a swap back wherever a path failed, and stopp
 above the floor, to leave room for later hold buffers. From its own report (flow's timing with extracted
 wires):
 
-==========================  ==========  ==========
-                            before      after
-==========================  ==========  ==========
-RVT, LVT, SLVT share        0 / 80 / 20  36 / 45 / 19
-TT leakage, cells           177.1 uW    149.0 uW
-TT leakage, block           692.6 uW    664.6 uW
-func SS setup / hold (ps)   19.5 / 20.0  19.1 / 20.1
-func FF setup / hold (ps)   146.1 / 2.5  145.7 / 2.5
-==========================  ==========  ==========
+==========================  ============  ============
+Figure                      Before        After
+==========================  ============  ============
+RVT, LVT, SLVT share (%)    0, 80, 20     36, 45, 19
+TT leakage, cells           177.1 uW      149.0 uW
+TT leakage, block           692.6 uW      664.6 uW
+func SS setup, hold (ps)    19.5, 20.0    19.1, 20.1
+func FF setup, hold (ps)    146.1, 2.5    145.7, 2.5
+==========================  ============  ============
 
 22,048 cells were swapped and 193 given back. The block's leakage includes 515.6 uW of SRAM leakage from
 their typical-only Liberty, an estimate. The sign-off run on this layout is recorded in
