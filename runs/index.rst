@@ -60,7 +60,19 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - RVT 36.0%, SLVT 19.5%
      - TT cell leakage 177 to 149 uW
 
+   * - `signoff_pass.rst`_, after the leakage pass
+     - aa971b8
+     - whole sign-off, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 61,256 placed
+     - 55.3% after routing
+
 .. _lane_count.rst: lane_count.rst
+.. _signoff_pass.rst: signoff_pass.rst
 .. _first_full_pass.rst: first_full_pass.rst
 
 function.rst records the bench, coverage and mutant runs.
