@@ -64,4 +64,20 @@ control output or valid bit was unknown after reset, on the RTL and on the netli
 Thin points: hold at FF has only 2.4 ps; the SRAM timing, power and drop rest on typical-only or
 estimated data; DRC leaves the deck's stock rules aside and ran on 46 of 228 windows; LVS traces metal
 with the SRAMs as black boxes. This run was made in the working build folder, whose stages make had built
-from the committed files; ``make signoff`` in a fresh checkout was not run as one command.
+from the committed files.
+
+``make signoff`` then ran as one command in a fresh checkout of commit 8394742, with an empty home folder.
+It rebuilt the layout from the RTL in 38.7 minutes with the sign-off run, gave a DEF after the leakage pass
+identical to the one above, and ended:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dvf_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SCAN PASS: 8 chains, 5249 shift and capture cycles
+    XCHECK PASS: 3 events, 29 records, 253 cycles
+    vt mix: PASS
+    clock report: passed
+
+The lock check is not applicable there, because a fresh checkout has no locked files beside it; the
+working run compared them and passed.
