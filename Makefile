@@ -143,17 +143,21 @@ define check_stage
 	done
 	STAGE=$(1) $(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
 		|| { grep '^FAIL' $(BUILD)/check_floorplan.log | head -20; exit 1; }
-	grep -E '^(utilization|chain|floorplan check)' $(BUILD)/check_floorplan.log
+	grep -E '^(outline|utilization|chain|floorplan check)' $(BUILD)/check_floorplan.log
 endef
 
 check: $(BUILD)/place_repair.odb
 	$(call check_stage,place_repair)
 
-# The one bad input that the floorplan check must refuse: an SRAM of bank B turned the wrong way.
+# The bad inputs that the floorplan check must refuse: an SRAM of bank B turned the wrong way, and a die
+# two sites wider than its aspect ratio allows.
 floorplan-check-case: $(BUILD)/place_repair.odb
 	$(LAYOUT) tests/cases/flipped_macro.tcl > $(BUILD)/flipped_macro.log 2>&1
 	! STAGE=flipped_macro $(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/flipped_macro_check.log 2>&1
 	grep '^FAIL' $(BUILD)/flipped_macro_check.log
+	$(LAYOUT) tests/cases/wide_outline.tcl > $(BUILD)/wide_outline.log 2>&1
+	! STAGE=wide_outline $(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/wide_outline_check.log 2>&1
+	grep '^FAIL outline' $(BUILD)/wide_outline_check.log
 
 # EQUIVALENCE
 equivalence: $(BUILD)/place_repair.odb

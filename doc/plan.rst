@@ -339,12 +339,30 @@ The outline is a rectangle 1.6 times as wide as it is tall, sized for 52% utiliz
 placement. Utilization counts standard cells after the scan swap, taps and macros over the core area, with
 2 um halos around the macros. The floorplan script computes it from the scan netlist:
 
-    A_core = (A_cells + A_macros) / 0.52,   H = sqrt(A_core / 1.6),   W = 1.6 H,
+    A_core = (A_cells + A_macros) / 0.52,   H = sqrt(A_core / 1.6),   W = 1.6 H.
 
-rounded up to the row and track grid. The macros cover 2 x 16.72 x 21.6 + 2 x 8.93 x 42.0 = 1,472 um^2. At
-about 50,000 cells of 0.12 um^2, with 11,000 flops that grow by 0.073 um^2 in the scan swap, that is about
-160 x 100 um. The figure from the first scan netlist stands in runs/, and the outline is frozen at RTL
-freeze. The clock trees, hold buffers and repair then add about ten points.
+The macros cover 2 x 16.72 x 21.6 + 2 x 8.93 x 42.0 = 1,472 um^2. At about 50,000 cells of 0.12 um^2, with
+11,000 flops that grow by 0.073 um^2 in the scan swap, that is about 160 x 100 um. The clock trees, hold
+buffers and repair then add about ten points.
+
+Two grids then fix the exact figures. The SRAMs' signal pins are on M4, and bank B is the mirror image of
+bank A, so one M4 track pattern meets the pins of both banks only at certain core heights. The row count
+moves to the nearest such height, and the die width is then set to 1.6 times the die height, rounded to
+the 0.054 um site. With the scan netlist of the frozen RTL (9,340 um^2 of cells and 1,472 um^2 of macros)
+this gives:
+
+==========================  ======================  =====================
+Figure                      Value                   Source
+==========================  ======================  =====================
+Rows                        420 of 0.27 um          pin alignment
+Core                        184.032 x 113.4 um      3,408 sites wide
+Die                         188.352 x 117.72 um     2.16 um margin
+Die area                    22,173 um^2             frozen outline
+Utilization at placement    52.2%                   floorplan check
+==========================  ======================  =====================
+
+The floorplan check holds the die to 1.6 times its height within one site and the utilization at the start
+of placement to 52% within one point. The outline is frozen at RTL freeze.
 
 The data flow runs west to east:
 

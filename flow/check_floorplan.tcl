@@ -47,9 +47,15 @@ foreach layers [list $signal_layers $clock_layers] {
 }
 
 # OUTLINE
+# The die's width may differ from the target ratio times its height by less than one site.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set ratio [expr {double([$die dx]) / [$die dy]}]
-if {abs($ratio / $target_aspect_ratio - 1.0) > 0.005} {
-    fail [format "outline: die is %.3f times as wide as tall, target %.1f" $ratio $target_aspect_ratio]
+set width_error [expr {abs([$die dx] - $target_aspect_ratio * [$die dy])}]
+if {$width_error >= $site_width} {
+    fail [format "outline: die is %.3f x %.3f um, %.4f times as wide as tall, target %.1f within one site" \
+        [microns [$die dx]] [microns [$die dy]] $ratio $target_aspect_ratio]
+} else {
+    puts [format "outline: die %.3f x %.3f um, %.4f times as wide as tall" [microns [$die dx]] [microns [$die dy]] $ratio]
 }
 
 # UTILIZATION

@@ -63,9 +63,12 @@ foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
     }
 }
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
+
+# The width follows from the height that the pins fixed, so the die keeps its aspect ratio to the site,
+# and the utilization moves a little off its target instead.
 set die_height [expr {$core_height + 2.0 * $core_margin}]
+set core_width [expr {round(($aspect_ratio * $die_height - 2.0 * $core_margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
 

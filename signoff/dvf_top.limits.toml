@@ -65,3 +65,9 @@ max = 486
 [[goal]]
 figure = "bench_vertex_latency_cycles"
 max = 450
+
+# outline fixed at RTL freeze: 1.6 times as wide as tall, 52% utilization at the start of placement
+# with the scan netlist; die 188.352 x 117.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 22173
