@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/stage_checks.tcl
 
 read_db $::env(BUILD)/finish.odb
 set ::clock_tree_built 1
@@ -9,25 +10,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set limit $::env(CLOCK_SKEW_LIMIT)
 set clocks {core_clk cfg_clk}
 
-# Mean of the early and the late arrival of the rising edge at a clock pin, in ps.
-proc arrival {pin clock scene} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no rising $clock edge at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
-
 # REGISTERS
-# Clock gates are no registers of the tree. The SRAM clock pins are listed on their own.
+# The SRAM clock pins are listed on their own.
 set registers {}
 foreach clock $clocks {
-    dict set registers $clock {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            dict lappend registers $clock $pin
-        }
-    }
+    dict set registers $clock [register_clock_pins $clock]
 }
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -67,7 +54,7 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
         set worst_pin ""
         set count 0
         foreach pin [dict get $registers $clock] {
-            lappend times [arrival $pin $clock $scene]
+            lappend times [clock_arrival $pin $clock $scene]
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         dict set means $clock $mean
@@ -92,7 +79,7 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
     }
     foreach pin $srams {
         puts $report [format "%-9s %-12s %s %+.1f ps from the core_clk mean" sram $scene [get_full_name $pin] \
-            [expr {[arrival $pin core_clk $scene] - [dict get $means core_clk]}]]
+            [expr {[clock_arrival $pin core_clk $scene] - [dict get $means core_clk]}]]
     }
 }
 close $report

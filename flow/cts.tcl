@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # the two trees closer. The last one, which overshoots, is taken out again.
 proc clock_lag {scene} {
     estimate_parasitics -placement
-    expr {[mean_clock_arrival core_clk $scene] - [mean_clock_arrival cfg_clk $scene]}
+    expr {[mean_register_arrival core_clk $scene] - [mean_register_arrival cfg_clk $scene]}
 }
 set scene [lindex $timing_modes 0]_slow
 set block [ord::get_db_block]

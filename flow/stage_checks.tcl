@@ -46,3 +46,29 @@ proc report_scenes {} {
         puts [format "%-16s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" [$scene name] {*}$values]
     }
 }
+
+# CLOCK ARRIVALS
+# Mean of the early and the late arrival of the rising edge at a clock pin, in ps.
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising $clock edge at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Clock pins of a clock's registers. Clock gates are no registers of the tree.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc mean_register_arrival {clock scene} {
+    set times [lmap pin [register_clock_pins $clock] { clock_arrival $pin $clock $scene }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
