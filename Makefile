@@ -25,7 +25,7 @@ LIBERTY := $(foreach vt,LVT SLVT,\
 
 export BUILD LIBERTY THREADS FLOW_HOME
 
-.PHONY: all ci synth floorplan place cts route gds report final-report clock-report clock-report-case check ci-flow \
+.PHONY: all ci synth floorplan place cts route eco gds report final-report clock-report clock-report-case check ci-flow \
 	equivalence early picture floorplan-check-case signoff clean FORCE
 all: report check
 
@@ -81,7 +81,13 @@ endef
 $(eval $(call stage,cts,$(BUILD)/place_repair.odb,$(TIMED)))
 $(eval $(call routing_stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call routing_stage,detail_route,$(BUILD)/global_route.odb))
-$(eval $(call stage,finish,$(BUILD)/detail_route.odb))
+
+# ECO
+# Timing is repaired on extracted wires of the routed database, and only what changed is routed again.
+# The stage takes the database that it closes from ECO_FROM.
+$(eval $(call routing_stage,eco,$(BUILD)/detail_route.odb))
+$(BUILD)/eco.odb: export ECO_FROM = detail_route
+$(eval $(call stage,finish,$(BUILD)/eco.odb))
 
 FINAL := $(BUILD)/final
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(BUILD)/finish.odb
@@ -103,6 +109,7 @@ floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place_repair.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 gds: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
 
 # REPORTS

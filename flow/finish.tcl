@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $::env(BUILD)/detail_route.odb
+read_db $::env(BUILD)/eco.odb
 
 # FILL
 # Every gap in the rows is filled, so that the wells run unbroken from tap to tap.
