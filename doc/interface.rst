@@ -188,8 +188,10 @@ Table full, candidate meets no entry                   it replaces the lowest-sc
 Resets
 ------
 
-Each domain has its own reset, registered once on entry, and every register in the block is reset
-synchronously. A reset of one cycle of its clock is enough.
+Each domain has its own reset, registered once on entry, and every control register (state, valid bits,
+counters and configuration) is reset synchronously. Data registers that travel with a valid bit are not
+reset. At the ports this shows in vtx_data and s_axi_rdata, which are unknown after power-up until the
+first record and the first read, while their valid is low. A reset of one cycle of its clock is enough.
 
 Core reset alone (core_rst_n)
   The conditioner, event buffers, pair generator, lanes and merge unit are cleared, and every event in

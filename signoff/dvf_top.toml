@@ -92,9 +92,17 @@ top = "dvf_lane_tb"
 files = ["tb/dvf_lane_tb.sv"]
 plusargs = ["+test=lane"]
 
+# The merge unit runs at the product's one lane, and at two lanes for candidates that meet in one cycle.
 [[extra_bench]]
 top = "dvf_merge_tb"
 files = ["tb/dvf_merge_tb.sv"]
+defines = ["MERGE_LANES=1"]
+plusargs = ["+test=merge"]
+
+[[extra_bench]]
+top = "dvf_merge_tb"
+files = ["tb/dvf_merge_tb.sv"]
+defines = ["MERGE_LANES=2"]
 plusargs = ["+test=merge"]
 
 # The chip's grid joins the block on its M9 straps, which are the block's supply pins, along their

@@ -3,7 +3,9 @@
 module dvf_merge_tb;
   import dvf_pkg::*;
 
-  localparam int LANES = 2;             // as in tests/cases/merge_vectors.mem
+  // The lane count comes from the run (MERGE_LANES=1 or 2), and the vector file follows it. Only two
+  // lanes can offer candidates that meet in one cycle.
+  localparam int LANES = `MERGE_LANES;
 
   // CLOCK AND INPUTS
   real  period_ns = 0.924;
@@ -21,7 +23,9 @@ module dvf_merge_tb;
   logic vtx_last;
   logic emit_done;
 
-  dvf_merge_sort dut (
+  dvf_merge_sort #(
+    .NUM_LANES (LANES)
+  ) dut (
     .clk          (clk),
     .rst          (rst),
     .candidate    (candidate),
@@ -195,7 +199,7 @@ module dvf_merge_tb;
     logic [7:0] kind;
     for (int i = 0; i < LINES; i++)
       script[i] = '0;
-    $readmemh("tests/cases/merge_vectors.mem", script);
+    $readmemh($sformatf("tests/cases/merge_vectors_%0d.mem", LANES), script);
     for (int lane = 0; lane < LANES; lane++)
       candidate[lane] = '0;
 
@@ -238,8 +242,9 @@ module dvf_merge_tb;
 
     if (marker_head != marker_tail)
       fail($sformatf("%0d events without all their records", marker_tail - marker_head));
-    $display("CHECKED %0d records of %0d events; first record at most %0d and last at most %0d cycles after the end marker",
-             checked_records, checked_events, worst_first, worst_last);
+    $display("CHECKED %0d records of %0d events at LANES = %0d", checked_records, checked_events, LANES);
+    $display("CHECKED first record at most %0d and last at most %0d cycles after the end marker",
+             worst_first, worst_last);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -217,11 +217,38 @@ module dvf_tb;
     else fail("SLVERR read with nonzero data");
 
   // OUTPUTS THAT MUST BE KNOWN
+  // Control outputs are checked in every cycle from the first edge at which their registered reset
+  // acts, because a reset of one cycle must be enough. vtx_data and the read data are registered without
+  // a reset and stay unknown until the first record or read, so they are checked only with their valid.
+  // The configuration side is sampled once per cfg_clk cycle, in its first half.
+  function automatic void expect_known(input logic [63:0] value, input string name, input string reset);
+    if ($isunknown(value))
+      fail($sformatf("%s unknown once %s", name, reset));
+  endfunction
+
   always @(negedge core_clk) begin
-    if (core_armed && ($isunknown(trk_ready) || $isunknown(vtx_valid)))
-      fail("trk_ready or vtx_valid unknown after reset");
-    if (cfg_armed && cfg_clk && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
-      fail("AXI ready or valid unknown after reset");
+    if (core_armed) begin
+      expect_known(trk_ready, "trk_ready", "the core reset has acted");
+      expect_known(vtx_valid, "vtx_valid", "the core reset has acted");
+      expect_known(vtx_last, "vtx_last", "the core reset has acted");
+      if (vtx_valid === 1'b1)
+        expect_known(vtx_data, "vtx_data with vtx_valid high", "the core reset has acted");
+    end
+
+    if (cfg_armed && cfg_clk) begin
+      expect_known(s_axi_awready, "s_axi_awready", "the configuration reset has acted");
+      expect_known(s_axi_wready, "s_axi_wready", "the configuration reset has acted");
+      expect_known(s_axi_bvalid, "s_axi_bvalid", "the configuration reset has acted");
+      expect_known(s_axi_bresp, "s_axi_bresp", "the configuration reset has acted");
+      expect_known(s_axi_arready, "s_axi_arready", "the configuration reset has acted");
+      expect_known(s_axi_rvalid, "s_axi_rvalid", "the configuration reset has acted");
+      expect_known(s_axi_rresp, "s_axi_rresp", "the configuration reset has acted");
+      if (s_axi_rvalid === 1'b1)
+        expect_known(s_axi_rdata, "s_axi_rdata with s_axi_rvalid high", "the configuration reset has acted");
+    end
+
+    if (core_armed && cfg_armed && cfg_clk)
+      expect_known(scan_out, "scan_out", "both resets have acted");
   end
 
   // WATCHDOG

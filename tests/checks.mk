@@ -19,7 +19,8 @@ VT_SLVT_MAX := 25
 VT_RVT_MIN := 35
 VT_STAGE ?= closure
 
-.PHONY: checks scan-sim xcheck xcheck-rtl xcheck-netlist vt-mix check-cases scan-sim-case xcheck-case vt-mix-case
+.PHONY: checks scan-sim xcheck xcheck-rtl xcheck-netlist xcheck-bench vt-mix check-cases scan-sim-case xcheck-case \
+	xcheck-bench-case vt-mix-case
 
 checks: scan-sim xcheck vt-mix
 
@@ -58,7 +59,7 @@ scan-sim: $(CHECK_NETLIST)
 
 # FOUR STATES AFTER RESET
 # The RTL run has no netlist probes, so its include is empty.
-xcheck: xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist xcheck-bench
 
 xcheck-rtl:
 	rm -rf $(XCHECK_RUN)/rtl
@@ -75,6 +76,22 @@ xcheck-netlist: $(CHECK_NETLIST)
 	$(call bench_run,$(XCHECK_RUN)/netlist,xcheck_tb,$(SIM_NETLIST) tb/xcheck_tb.sv $(XCHECK_RUN)/netlist/cells.v \
 		$(CHECK_NETLIST) $(MACRO_MODELS),XCHECK,XCHECK)
 
+# The top-level testbench in four states, for its runs with a reset of each domain alone and for the
+# register accesses. Its includes are copied into the run folder, which is the simulator's include path.
+XCHECK_BENCH_TESTS := core_reset cfg_reset axi
+XCHECK_BENCH_RUNS := $(addprefix xcheck-bench-,$(XCHECK_BENCH_TESTS))
+
+.PHONY: $(XCHECK_BENCH_RUNS)
+
+xcheck-bench: $(XCHECK_BENCH_RUNS)
+
+$(XCHECK_BENCH_RUNS): xcheck-bench-%:
+	rm -rf $(XCHECK_RUN)/bench/$*
+	mkdir -p $(XCHECK_RUN)/bench/$*
+	cp tb/dvf_tb_*.svh $(XCHECK_RUN)/bench/$*/
+	$(call bench_run,$(XCHECK_RUN)/bench/$*,dvf_tb,$(RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
+		tb/dvf_tb.sv +test=$*,BENCH,BENCH|CHECKED)
+
 # VT MIX
 vt-mix: $(VT_DESIGN)
 	mkdir -p $(dir $(VT_LOG))
@@ -85,9 +102,9 @@ vt-mix: $(VT_DESIGN)
 
 # BAD INPUTS
 # Each check must refuse one: chain 3 with two flops swapped, the lane's clock gate without the
-# reset in its enable, and the placement with every third LVT cell turned SLVT. Each must fail for
-# the reason that it was built for, not for any other.
-check-cases: scan-sim-case xcheck-case vt-mix-case
+# reset in its enable, vtx_last without its reset, and the placement with every third LVT cell turned
+# SLVT. Each must fail for the reason that it was built for, not for any other.
+check-cases: scan-sim-case xcheck-case xcheck-bench-case vt-mix-case
 
 scan-sim-case: $(BUILD)/place_repair.odb
 	mkdir -p $(CHECKS)
@@ -106,6 +123,17 @@ xcheck-case:
 		XCHECK_RUN=$(CHECKS)/xcheck_case
 	grep -q '^XCHECK FAIL: gen_lane\[0\].u_lane.u_clock_gate gives x at an edge of the core reset' \
 		$(CHECKS)/xcheck_case/rtl/run.log
+
+xcheck-bench-case:
+	rm -rf $(CHECKS)/unreset_last
+	mkdir -p $(CHECKS)/unreset_last
+	cp $(RTL) $(CHECKS)/unreset_last/
+	sed -i '/vtx_last <= 1.b0;/d' $(CHECKS)/unreset_last/dvf_merge_emit.sv
+	! cmp -s rtl/dvf_merge_emit.sv $(CHECKS)/unreset_last/dvf_merge_emit.sv
+	! $(MAKE) --no-print-directory xcheck-bench-core_reset RTL="$(patsubst rtl/%,$(CHECKS)/unreset_last/%,$(RTL))" \
+		XCHECK_RUN=$(CHECKS)/xcheck_bench_case
+	grep -q '^BENCH FAIL: vtx_last unknown once the core reset has acted ' \
+		$(CHECKS)/xcheck_bench_case/bench/core_reset/run.log
 
 vt-mix-case: $(BUILD)/place_repair.odb
 	mkdir -p $(CHECKS)

@@ -760,7 +760,8 @@ def merge_vectors(lanes, rng):
 def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors from the reference model.")
     parser.add_argument("--lanes", type=int, default=1, help="lane count of dvf_top")
-    parser.add_argument("--merge-lanes", type=int, default=2, help="lane count of the merge unit's bench")
+    parser.add_argument("--merge-lanes", type=int, nargs="+", default=[1, 2],
+                        help="lane counts of the merge unit's bench, one vector file each")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -778,9 +779,10 @@ def main():
     (args.out / "lane_vectors.mem").write_text(BANNER + "".join(lane.lines))
     print(f"lane_vectors: {lane.pairs} pairs, {lane.valid} candidates, {lane.cycle} cycles")
 
-    merge = merge_vectors(args.merge_lanes, random.Random(5150))
-    (args.out / "merge_vectors.mem").write_text(BANNER + "".join(merge.lines))
-    print(f"merge_vectors: {merge.events} events, {merge.records} records")
+    for lanes in args.merge_lanes:
+        merge = merge_vectors(lanes, random.Random(5150))
+        (args.out / f"merge_vectors_{lanes}.mem").write_text(BANNER + "".join(merge.lines))
+        print(f"merge_vectors_{lanes}: {merge.events} events, {merge.records} records")
 
 
 if __name__ == "__main__":
