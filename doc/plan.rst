@@ -381,6 +381,21 @@ SRAMs' M4 supply pins, and M8 and M9 straps at the chip grid's pitch, which are 
 Static IR drop is held within 3% on VDD and on VSS, with each macro taken at 2 mW, which is an estimate
 because the macros' abstracts carry no power data. The chip's grid has its own drop, and the two add.
 
+Timing closure
+--------------
+
+Repair before routing works on estimated wires, so it keeps margins in hand: 10 ps of setup slack on
+placement, 5 ps on global routes, and 10 ps of hold slack throughout. The hold margin is there because
+extraction of the routed wires moves hold at the fast corner by several picoseconds, most of it in the
+short scan and pipeline paths whose wires the estimates get wrong.
+
+The last layout stage before fill is an ECO on the routed database. It extracts the wires with the kit's
+rules, times every mode at SS and FF, and repairs setup to 5 ps and hold to 10 ps on those figures. Cells
+that kept their master and place are locked while the new and resized ones are legalized, and only nets
+whose pins changed are routed again. The stage reports slack, the endpoints under each margin and the
+insertion of both trees before and after, so the same script serves as the last stage of any later change
+to the routed database.
+
 Vt plan
 -------
 

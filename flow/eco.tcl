@@ -59,8 +59,8 @@ proc extracted_figures {label} {
 proc worst_paths {file} {
     set fast [lmap mode $::timing_modes { string cat $mode _fast }]
     set slow [lmap mode $::timing_modes { string cat $mode _slow }]
-    report_checks -scenes $fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $file.hold_fast.txt
-    report_checks -scenes $slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $file.setup_slow.txt
+    report_checks -scenes $fast -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -digits 1 > $file.hold_fast.txt
+    report_checks -scenes $slow -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -digits 1 > $file.setup_slow.txt
 }
 
 extracted_figures before
