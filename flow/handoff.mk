@@ -5,7 +5,7 @@ SRAM_LIBERTY := $(foreach file,$(LIBERTY),$(if $(findstring fakeram,$(file)),$(f
 RVT_LIBERTY := $(filter-out $(LIBERTY),$(foreach file,$(LIBERTY),$(if $(findstring _LVT_,$(file)),$(subst _LVT_,_RVT_,$(file)))))
 ALL_VT_LIBERTY := $(filter-out $(SRAM_LIBERTY),$(LIBERTY)) $(RVT_LIBERTY) $(SRAM_LIBERTY)
 
-.PHONY: leakage handoff
+.PHONY: leakage handoff liberty-budgets-case
 
 # LEAKAGE PASS
 # Cells with slack go from LVT and SLVT to their RVT twins on the routed database. The result is a
@@ -54,6 +54,9 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.inputs
 	$(call handoff_step,liberty_check) $(PIN) sta -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/liberty_check.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/liberty_check.log; exit 1; }
 	grep '^liberty:' $(HANDOFF_WORK)/liberty_check.log
+	$(call liberty_budgets,$(HANDOFF)/$(TOP)_ss.lib,$(LIBERTY_BUDGETS)) > $(HANDOFF_WORK)/liberty_budgets.log 2>&1 \
+		|| { cat $(HANDOFF_WORK)/liberty_budgets.log; exit 1; }
+	cat $(HANDOFF_WORK)/liberty_budgets.log
 	for corner in ss ff; do \
 		$(call handoff_step,spef_check,$$corner) $(PIN) sta -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/spef_check_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/spef_check_$$corner.log; exit 1; }; \
@@ -63,3 +66,21 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.inputs
 
 handoff: $(HANDOFF)/SHA256SUMS
 	cat $<
+
+# PORT BUDGETS IN THE SLOW VIEW
+# What each interface's budget leaves inside the block, less the setup uncertainty, must cover the slow
+# view's setup arcs and clock-to-output delays, once the tree's own delay is taken off them. They are read
+# with the clock transition up to the clock slew limit, inputs driven at up to 40 ps and outputs loaded
+# as in the sign-off configuration. The unread write data and the constant response bits have no arcs.
+LIBERTY_BUDGETS := --clock core_clk --budget 'trk_*=324' --budget 'vtx_*=509' --uncertainty 28 \
+	--clock-slew 60 --data-slew 40 --load 4
+LIBERTY_AXI_BUDGETS := --clock cfg_clk --budget 's_axi_*=1018' --uncertainty 28 --clock-slew 60 --data-slew 40 --load 4 \
+	$(foreach pin,s_axi_bresp[0] s_axi_rresp[0] $(foreach bit,16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31,s_axi_wdata[$(bit)]) \
+		s_axi_wstrb[2] s_axi_wstrb[3],--no-arc '$(pin)')
+liberty_budgets = { python3 flow/liberty_budgets.py $(1) $(2) && python3 flow/liberty_budgets.py $(1) $(LIBERTY_AXI_BUDGETS); }
+
+# The bad input that the budget check must refuse: the track input's share cut to 200 ps.
+liberty-budgets-case: $(HANDOFF)/SHA256SUMS
+	! $(call liberty_budgets,$(HANDOFF)/$(TOP)_ss.lib,$(subst trk_*=324,trk_*=200,$(LIBERTY_BUDGETS))) \
+		> $(HANDOFF_WORK)/liberty_budgets_case.log 2>&1
+	grep '^FAIL trk_\* inputs' $(HANDOFF_WORK)/liberty_budgets_case.log

@@ -54,7 +54,19 @@ switch $::env(HANDOFF_STEP) {
         write_spef $spef
         read_spef $spef
         report_checks -path_delay min_max -digits 1
-        write_timing_model -library_name dvf_top_$corner -cell_name dvf_top $handoff/dvf_top_$corner.lib
+        write_timing_model -library_name dvf_top_$corner -cell_name dvf_top $work/dvf_top_$corner.lib
+
+        # The view states its mode and corner, since the test modes have no view of their own.
+        set source [open $work/dvf_top_$corner.lib]
+        set text [read $source]
+        close $source
+        set comment "dvf_top, func mode only (test_mode 0, scan_en 0), [string toupper $corner] corner"
+        if {[regsub {comment : "[^"]*";} $text "comment : \"$comment\";" text] != 1} {
+            error "handoff: no comment line in the $corner view"
+        }
+        set output [open $handoff/dvf_top_$corner.lib w]
+        puts -nonewline $output $text
+        close $output
     }
 
     lef_check {
