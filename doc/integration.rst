@@ -2,20 +2,52 @@ Integration notes
 =================
 
 These notes are for the chip that places nine ``dvf_top`` slices, one per phi sector. The ports and
-registers are specified in doc/interface.rst.
+registers are specified in doc/interface.rst. Unless a figure names another run, it comes from the
+release sign-off run recorded in runs/release.rst.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a rectangle 1.6 times as wide as it is tall. The track input pins sit at mid-height on the
-west edge, the vertex output pins on the east edge, the AXI4-Lite pins with cfg_clk and cfg_rst_n on the
-north edge, and core_clk, core_rst_n and the test pins on the south edge. The upstream track finder sits
-across the die, so the track input is budgeted for a long wire run (600 ps of the 924 ps cycle outside the
-block); the vertex merger sits beside the east edge (415 ps outside).
+The block is a rectangle 1.6 times as wide as it is tall. The outline is frozen.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only the supply straps, at a pitch of 20 um, and
-these straps are the block's supply pins. The chip's grid must join them on M9. The block's own static IR
-drop is part of the 3% that the chip allows per rail, and the chip's grid adds its own.
+==================  =========================================================
+Item                Value
+==================  =========================================================
+Die                 188.352 x 117.72 um (22,172.8 um^2), origin at (0, 0)
+Core                184.032 x 113.4 um, from (2.16, 2.16)
+West edge           trk_valid, trk_data, trk_last, trk_ready on M4, within
+                    30% to 70% of the height
+East edge           vtx_valid, vtx_data, vtx_last on M4
+North edge          s_axi_*, cfg_clk, cfg_rst_n on M5, east of the SRAMs
+South edge          core_clk, core_rst_n, test_mode, scan_en, scan_in,
+                    scan_out on M5, east of the SRAMs
+Signal layers       M1 to M7 inside the block
+==================  =========================================================
+
+The upstream track finder sits across the die, so the track input is budgeted for a long wire run (600 ps
+of the 924 ps cycle outside the block). The vertex merger sits beside the east edge (415 ps outside).
+The abstract LEF blocks every layer over the whole block, M8 and M9 included, apart from the supply pins.
+
+Supply
+------
+
+M8 and M9 carry only the supply straps, and these straps are the block's supply pins. Each rail has a
+1.6 um strap every 20 um on both layers, with VDD and VSS 10 um apart:
+
+=====  =====  ===========================  ======================================
+Net    Layer  Direction and count          Centre lines
+=====  =====  ===========================  ======================================
+VDD    M9     vertical, 9 straps           x = 17.16 + 20 k um
+VSS    M9     vertical, 9 straps           x = 7.16 + 20 k um
+VDD    M8     horizontal, 5 straps         y = 17.16 + 20 k um
+VSS    M8     horizontal, 6 straps         y = 7.16 + 20 k um
+=====  =====  ===========================  ======================================
+
+The chip's grid must join every M9 strap of each rail along its length, as the drop analysis assumes.
+Fed that way, the block's own static drop is 1.25% on VDD and 0.85% on VSS of 0.7 V, with each SRAM
+taken at 2 mW. These are estimates, because the SRAM abstracts carry no power data. The chip's 3% per rail
+is shared between the levels, so the chip's grid may drop at most 1.75% on VDD and 2.15% on VSS down to
+the block's straps.
 
 Clocks
 ------
@@ -23,43 +55,50 @@ Clocks
 core_clk (924 ps) and cfg_clk (1848 ps) are timed as synchronous. cfg_clk must be divided from core_clk
 with its rising edges on core_clk's, and both must reach the block's pins with the same skew that the
 chip's tree gives core_clk alone. Paths between the two clocks are timed in one core_clk period, so a
-phase offset between the pins eats into that period. Inside the block the two trees are built to the same
-insertion delay, as measured on the extracted layout of the sign-off run:
+phase offset between the pins eats into that period. Inside the block the two trees are built to the
+same insertion delay. The mean insertion from each clock pin to its registers, on extracted wires:
 
-=========  ===============  ===============
-Clock      Mean insertion   Mean insertion
-           at SS            at FF
-=========  ===============  ===============
-core_clk   222.1 ps         128.2 ps
-cfg_clk    227.1 ps         135.8 ps
-=========  ===============  ===============
+=========  =========  =========  =========
+Clock      SS         TT         FF
+=========  =========  =========  =========
+core_clk   222.8 ps   162.7 ps   128.7 ps
+cfg_clk    227.3 ps   169.1 ps   136.0 ps
+=========  =========  =========  =========
 
-The registers on the port paths lie within 10.3 ps of their clock's mean. The chip's tree should reach both
-pins with these latencies in mind.
+Registers on the port paths lie within 8.1 ps of their clock's mean at SS. The timing views carry the
+insertion as the clock pins' tree arcs, and the chip's tree should balance against them.
 
-Resets
-------
+Resets and test
+---------------
 
-core_rst_n and cfg_rst_n are active low and synchronous to their clocks, with their own input budgets
-(462 ps and 924 ps outside the block). cfg_rst_n is the AXI4-Lite ARESETn and must reset the master with
-the slave. Asserting both together also clears the event number that the vertex records carry.
+core_rst_n and cfg_rst_n are active low and synchronous to their clocks, with input budgets of 462 ps and
+924 ps outside the block. One cycle of either is enough. cfg_rst_n is the AXI4-Lite ARESETn and must reset
+the master with the slave. Asserting both together also clears the event number that the vertex records
+carry. doc/interface.rst states what a reset of one domain alone does.
 
-Test
-----
+test_mode and scan_en are held low in operation. Scan shift runs at 10 ns on both clocks with test_mode
+and scan_en high, and capture with test_mode high and scan_en low. There are eight chains from scan_in[k]
+to scan_out[k]. Chains 0 to 6 hold 1,744 flops each on core_clk, and chain 7 holds 231 on cfg_clk. The
+chains invert, because the scan flops have an inverting output. In test mode the SRAMs are disabled and
+their read data comes from isolation registers, which are in the chains.
 
-test_mode and scan_en are held low in operation. Scan shift runs at 10 ns on both clocks, with test_mode
-and scan_en high. There are eight chains: scan_in[k] to scan_out[k], chains 0 to 6 on core_clk and chain 7
-on cfg_clk. The chains invert, because the scan flops have an inverting output, and their lengths are given
-by the flow (scan_chains.txt in the build folder).
+Views
+-----
 
-Timing views and models
------------------------
+``make handoff`` writes the views into build/dvf_top/handoff/ from the database after the ECO stage and
+the leakage pass: the GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SDC of each
+mode, SPEF at the slow and fast corners, and the Vt-mix report. Each timing view is written in a session
+of its own corner, from the functional constraints without driving cells, and covers func mode only.
+The kit has one set of extraction rules, so the two SPEF files describe the same wires. Each view is read
+back once by an open tool.
 
-``make handoff`` writes the views into build/dvf_top/handoff/: the GDS, an abstract LEF (which blocks
-every layer over the block, M8 and M9 included, apart from the supply pins), Liberty views at SS, TT and
-FF in func mode, the final netlist, the SDC of each mode, SPEF at the slow and fast corners, and the
-Vt-mix report. The kit has one set of extraction rules, so the two SPEF files differ only in the fourth
-digit. Each view is read back once by an open tool.
+The slow view is held to the port budgets. After the tree's own delay is taken off each arc, the track
+input's setup needs at most 264.7 ps of the 296 ps that its budget leaves inside the block, trk_ready
+157.5 ps of 296, the vertex outputs 286.3 ps of 481, the AXI inputs 562.2 ps of 990 and the AXI outputs
+442.5 ps of 990.
 
-The SRAM macros have typical-corner Liberty only, so every figure that rests on them carries a 10% derate
-and is an estimate. The macros' abstracts carry no power data, and each macro is taken at 2 mW.
+SRAMs
+-----
+
+The four SRAM macros have typical-corner Liberty only. Their timing carries a 10% derate at every corner,
+and each is taken at 2 mW for power and drop. Every figure that rests on them is an estimate.

@@ -10,10 +10,10 @@ bench, ten runs and two unit benches    b95f353      pass; event_cycles 373, ver
 coverage (lines and branches)           b95f353      pass, 90% reached
 mutants, first draw                     b95f353      pass; 26 of 30 and 17 of 20 caught
 mutants, after the new tests            56df47b      pass; 28 of 30 and 18 of 20 caught
-bench, ten runs and three unit benches  this change  pass; event_cycles 373, vertex_latency_cycles 431
-coverage (lines and branches)           this change  pass; 99.6% and 99.6%, 95.2% and 94.8% by the top
+bench, ten runs and three unit benches  b16b322      pass; event_cycles 373, vertex_latency_cycles 431
+coverage (lines and branches)           b16b322      pass; 99.6% and 99.6%, 95.2% and 94.8% by the top
                                                      bench alone
-mutants, same draw                      this change  pass; 28 of 30 and 18 of 20 caught
+mutants, same draw                      b16b322      pass; 28 of 30 and 18 of 20 caught
 ======================================  ===========  =================================================
 
 The unit benches run only in the coverage and mutant checks. The merge unit's bench now runs twice, at
@@ -91,9 +91,7 @@ netlist.
 Release bars
 ------------
 
-The release bars were not run. The command refuses a release run of some checks alone::
-
-    SIGNOFF ERROR: a release runs every check: drop --only
-
-At a release the unit benches do not count. The run above gives the figures from the top bench alone:
-lines 95.2%, branches 94.8%, and 28 of 30 and 18 of 20 mutants caught, each above its bar.
+At a release the unit benches do not count, and the command refuses a release run of some checks alone.
+The whole release run (runs/release.rst) passed coverage and mutants on the top bench alone: 95.2% of
+lines and 94.8% of branches by that bench (the note of the run that recorded the figures), and 28 of 30
+and 18 of 20 mutants caught, with the same four survivors.

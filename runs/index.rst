@@ -71,8 +71,31 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 61,256 placed
      - 55.3% after routing
 
+   * - `closure.rst`_, outline at 1.6 : 1 and ECO stage
+     - c49af86
+     - whole sign-off from a fresh checkout, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 62,113 placed
+     - die 188.352 x 117.72 um, 52.2% at placement, 55.3% after routing
+   * - `release.rst`_, release 1.0
+     - 66dcaa3
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 62,113 placed
+     - 22,172.8 um^2 die
+
 .. _lane_count.rst: lane_count.rst
 .. _signoff_pass.rst: signoff_pass.rst
 .. _first_full_pass.rst: first_full_pass.rst
+.. _closure.rst: closure.rst
+.. _release.rst: release.rst
 
 function.rst records the bench, coverage and mutant runs.
