@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip that places nine ``dvf_top`` slices, one per phi sector. The ports and
 registers are specified in doc/interface.rst. Unless a figure names another run, it comes from the
-release sign-off run recorded in runs/release.rst.
+release sign-off run of commit 66dcaa3, recorded in runs/release.rst.
 
 Outline and pins
 ----------------
@@ -44,10 +44,10 @@ VSS    M8     horizontal, 6 straps         y = 7.16 + 20 k um
 =====  =====  ===========================  ======================================
 
 The chip's grid must join every M9 strap of each rail along its length, as the drop analysis assumes.
-Fed that way, the block's own static drop is 1.25% on VDD and 0.85% on VSS of 0.7 V, with each SRAM
-taken at 2 mW. These are estimates, because the SRAM abstracts carry no power data. The chip's 3% per rail
-is shared between the levels, so the chip's grid may drop at most 1.75% on VDD and 2.15% on VSS down to
-the block's straps.
+Fed that way, the release run measured the block's own static drop at 1.25% on VDD and 0.85% on VSS of
+0.7 V, with each SRAM taken at 2 mW. These are estimates, because the SRAM abstracts carry no power data.
+The chip's 3% per rail is shared between the levels, so the chip's grid may drop at most 1.75% on VDD
+and 2.15% on VSS down to the block's straps.
 
 Clocks
 ------
@@ -78,7 +78,8 @@ carry. doc/interface.rst states what a reset of one domain alone does.
 
 test_mode and scan_en are held low in operation. Scan shift runs at 10 ns on both clocks with test_mode
 and scan_en high, and capture with test_mode high and scan_en low. There are eight chains from scan_in[k]
-to scan_out[k]. Chains 0 to 6 hold 1,744 flops each on core_clk, and chain 7 holds 231 on cfg_clk. The
+to scan_out[k]. Chains 0 to 6 hold 1,744 flops each on core_clk, and chain 7 holds 231 on cfg_clk (the
+flow's floorplan check, and the scan shift check of the same make signoff run). The
 chains invert, because the scan flops have an inverting output. In test mode the SRAMs are disabled and
 their read data comes from isolation registers, which are in the chains.
 
@@ -92,7 +93,8 @@ of its own corner, from the functional constraints without driving cells, and co
 The kit has one set of extraction rules, so the two SPEF files describe the same wires. Each view is read
 back once by an open tool.
 
-The slow view is held to the port budgets. After the tree's own delay is taken off each arc, the track
+The slow view is held to the port budgets (``make handoff`` on the release layout). After the tree's own
+delay is taken off each arc, the track
 input's setup needs at most 264.7 ps of the 296 ps that its budget leaves inside the block, trk_ready
 157.5 ps of 296, the vertex outputs 286.3 ps of 481, the AXI inputs 562.2 ps of 990 and the AXI outputs
 442.5 ps of 990.
