@@ -19,8 +19,8 @@ Causes and fixes
 - ECO stage. ``flow/eco.tcl`` now runs between detailed routing and fill. It extracts the routed wires
   with the kit's rules, times func, shift and capture at SS and FF, repairs setup to 5 ps and hold to
   10 ps, legalizes only the new and resized cells, and routes again only the nets whose pins changed.
-  On this layout the 98 endpoints under the hold margin at FF were all in the lane's delay lines and
-  scan paths, for example::
+  On this layout 98 endpoints were under the hold margin at FF, most of them in the lane's delay lines
+  and on scan inputs. The worst before and after::
 
       before  gen_lane[0].u_lane.u_centre_tail_delay.line[3][41]$_DFF_P_/SI     +8.5 ps
       after   gen_lane[0].u_lane.u_centre_delay.line[1][23]$_DFF_P_/SI          +10.1 ps
@@ -48,7 +48,7 @@ cfg_clk from core_clk, SS       +5.6 ps      +5.6 ps
 cfg_clk from core_clk, FF       +7.9 ps      +7.9 ps
 ==============================  ===========  ===========
 
-The repair touched no clock net, so both trees kept their insertion and spread. The leakage pass that
+Both trees kept their insertion and spread to 0.1 ps. The leakage pass that
 follows kept hold at FF at +10.0 ps in the flow's timing.
 
 Sign-off before and after
