@@ -20,8 +20,8 @@ Causes and fixes
   with the kit's rules, times func, shift and capture at SS and FF, repairs setup to 5 ps and hold to
   10 ps, legalizes only the new and resized cells, and routes again only the nets whose pins changed.
   On this layout 98 endpoints were under the hold margin at FF: 68 in the lane's delay lines, 12 in its
-  x divider, and one on the write data of a z memory, with 55 of the 98 on scan inputs. The worst before
-  and after::
+  divider u_ex_divider, and one on the write data of a z memory, with 55 of the 98 on scan inputs. The
+  worst before and after::
 
       before  gen_lane[0].u_lane.u_centre_tail_delay.line[3][41]$_DFF_P_/SI     +8.5 ps
       after   gen_lane[0].u_lane.u_centre_delay.line[1][23]$_DFF_P_/SI          +10.1 ps
