@@ -64,7 +64,12 @@ The hand-off views of the same layout read back as follows (``make handoff``)::
     spef: dvf_top_ff.spef, 67293 nets, 129 drivers without a load and 0 others without parasitics
     sta: func at ff, setup wns 152.8 ps, hold wns 10.0 ps
 
+DRC draws 46 of the die's 228 windows at random. Five more draws on the release layout
+(``signoff run --only drc --seed N`` for N = 2 to 6, about 6 minutes each) all passed, with no marker
+outside the rules that stock blocks break too. Which windows the draws shared was not read out, so the
+share of the die that DRC has seen is not stated.
+
 Notes of the release run that stand: the SRAM paths, power and drop are estimates, because the macros'
-views are typical only and carry no power data; DRC ran on 46 of the 228 windows and leaves 13 stock rules
-aside; LVS traces metal with the SRAMs as black boxes; the RTL check settled 744 of 37,667 compare points
+views are typical only and carry no power data; DRC ran on 46 of the 228 windows (five more draws
+followed, above) and leaves 13 stock rules aside; LVS traces metal with the SRAMs as black boxes; the RTL check settled 744 of 37,667 compare points
 by 20,000 random cycles rather than by proof; four mutants survive (runs/function.rst).
