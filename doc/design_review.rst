@@ -105,3 +105,87 @@ its severity, the fix now in the specification, and the run or check that covers
      - medium
      - A capture mode (test_mode 1, scan_en 0, both clocks at 10 ns), timed at the slow and fast corners.
      - The capture mode's timing in sign-off (signoff/dvf_top.toml).
+
+Release 1.1 ECO
+---------------
+
+The plan of the vertex record limit (doc/eco_vtx_limit.rst) was reviewed in the same way before its
+implementation, by a reviewer who had no part in it and was given the requirements, the specification,
+the interface and the plan. Runs named ``test=...`` are runs of the patched top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new shadow flop placed at the centre of its loads lands in the lane field, and the nearest leaf
+       of core_clk is behind the lane's clock gate. After an idle gap the gate is shut at the stream start,
+       so the shadow keeps the previous limit.
+     - high
+     - Each new flop joins a leaf of the same branch as in the patched netlist, ungated for all of them,
+       taken among the leaves of the flops that it exchanges data with.
+     - Sign-off equivalence (clock gates proved as enables) and gate-level runs on the ECO netlist;
+       the ECO report lists each new flop's leaf and driver.
+   * - E2
+     - Random signatures miss a compare point that differs only at one address of 4,096 (0x02C), and a
+       new address decode that is almost always 0 matches a constant net.
+     - medium
+     - Signatures only propose reusable nets, nearly constant nets are never reused, and the patched
+       database's netlist is proved equal to the patched RTL before routing.
+     - The ECO stage's equivalence proof; sign-off equiv and rtl on the final netlist.
+   * - E3
+     - A field added at the end of the packed configuration structures renumbers every committed and
+       shadow flop, so hundreds of unchanged registers look changed.
+     - medium
+     - The limit is a separate register beside the structures. The patch script stops if a register of
+       release 1.0 is missing from the patched netlist.
+     - The patch script's register check.
+   * - E4
+     - With the early last record driving only vtx_last and the table clear, the end of emission never
+       comes, the event stays in flight and the block stops taking tracks.
+     - medium
+     - One last-record signal drives vtx_last, the overflow flag, the table clear, the end of emission
+       and the restart flag's clear.
+     - test=vtx_limit (limited events back to back, EVENTS read after each).
+   * - E5
+     - About 400 new LVT and SLVT cells push the RVT share under 35%, since release 1.0 ends just above it.
+     - medium
+     - The leakage pass runs again after the ECO's timing stage.
+     - The Vt-mix check on the ECO database.
+   * - E6
+     - Resized start cells that legalization moves, and the new gates, fail the frozen placement check
+       against a goal of no moved cells.
+     - medium
+     - The exceptions list the new flops, the removed cells and each moved cell by name with its reason;
+       cells_moved is estimated at 10 with a goal of 20.
+     - The ECO's frozen check and goals.
+   * - E7
+     - The hold estimate counts 15 new short paths but omits the 20 scan links into the new flops and the
+       8 paths between the two trees.
+     - low
+     - Estimated at 30 paths and 300 repair cells; cells_added goal at most 800.
+     - The ECO record's hold endpoints by class.
+   * - E8
+     - "Behaves exactly as release 1.0" is false at 0x02C, which answers SLVERR in 1.0 and OKAY in 1.1.
+       A read of the write-only COMMIT had no stated outcome.
+     - low
+     - The interface says so, and that COMMIT reads as zero.
+     - test=axi and test=vtx_limit (reads around 0x02C).
+   * - E9
+     - A configuration reset that clears the committed set at the edge at which a stream starts had no
+       stated outcome, so the model could not predict that event's limit.
+     - low
+     - The collision table gives it: the stream takes the set from before the reset.
+     - test=vtx_limit_resets.
+   * - E10
+     - Several faults pass the planned tests: the counter loaded from the wrong tag, a last record off by
+       one at limit + 1 vertices, the overflow flag left on the natural last entry, an empty event at a
+       limit of 1, byte strobes ignored on VTX_LIMIT.
+     - low
+     - A directed case for each.
+     - test=vtx_limit; mutants on the patched copy.

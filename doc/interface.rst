@@ -87,6 +87,11 @@ Each event sends between 1 and 16 records on consecutive cycles, in descending s
 on the final one. Records of different events never interleave. There is no back-pressure. vtx_data and
 vtx_last carry no meaning while vtx_valid is low.
 
+From release 1.1 on, an event sends at most VTX_LIMIT + 1 records, using its own committed copy of
+VTX_LIMIT. An event whose vertex table holds more vertices sends the highest-scored ones in the usual
+order, and the rest are dropped. vtx_last and the overflow flag go on the last record sent. An event with
+no vertex still sends its one empty record. Release 1.0 has no such limit.
+
 ======  ============  ======  ========================================================
 Bits    Field         Format  Meaning
 ======  ============  ======  ========================================================
@@ -128,6 +133,8 @@ Offset  Name        Access  Fields                      Reset
                             and y, mm
 0x028   MERGE_Z     RW      7:0 merge window in z,      6
                             0.5 mm
+0x02C   VTX_LIMIT   RW      3:0 records per event,      15
+                            less one (release 1.1)
 0x030   COMMIT      WO      0 commit                    
 0x034   STATUS      RO      0 commit pending            0
 0x040   EVENTS      RO      31:0 events completed       0
@@ -136,7 +143,8 @@ Offset  Name        Access  Fields                      Reset
 
 - Unused bits read as zero and ignore writes. Byte strobes apply to their bytes.
 - An address that is not in the table, or has bits 1:0 set, answers SLVERR, with read data zero.
-- A write to a read-only register is ignored and answers OKAY.
+- A write to a read-only register is ignored and answers OKAY. COMMIT reads as zero.
+- Release 1.0 has no VTX_LIMIT. There, 0x02C is not in the table and answers SLVERR.
 - EVENTS counts events whose last record has left, and DROPPED counts tracks not stored because of the
   event limit. Both count since the last core reset.
 
@@ -175,6 +183,10 @@ Commit while an event is in flight                     the event keeps its copy;
                                                        new set
 Commit, then a write before the next stream starts     the stream takes the committed set; the later write
                                                        waits for the next commit
+Commit at the edge at which a stream starts            the stream takes the set from before the commit;
+                                                       STATUS stays set and the next stream takes the new set
+Configuration reset clearing the committed set at the  the stream takes the set from before the reset; the
+edge at which a stream starts                          next stream takes the reset values
 Two commits before a stream starts                     the stream takes the second
 Two candidates of one cycle on one vertex entry        folded in lane order (lane 0 first), as if they had
                                                        come in consecutive cycles
