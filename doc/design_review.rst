@@ -149,8 +149,8 @@ the interface and the plan. Runs named ``test=...`` are runs of the patched top-
      - With the early last record driving only vtx_last and the table clear, the end of emission never
        comes, the event stays in flight and the block stops taking tracks.
      - medium
-     - One last-record signal drives vtx_last, the overflow flag, the table clear, the end of emission
-       and the restart flag's clear.
+     - One last-record signal drives vtx_last, the overflow flag, the table clear and the end of
+       emission. The restart flag stays cleared by the first record after a core reset.
      - test=vtx_limit (limited events back to back, EVENTS read after each).
    * - E5
      - About 400 new LVT and SLVT cells push the RVT share under 35%, since release 1.0 ends just above it.

@@ -11,8 +11,9 @@ Function
 --------
 
 - VTX_LIMIT is a new RW register at 0x02C. Bits 3:0 give the number of records that an event may send,
-  less one. Its reset value is 15, so a block that never writes it behaves exactly as release 1.0. Bits
-  31:4 read as zero and ignore writes. The address answers OKAY, where release 1.0 answers SLVERR.
+  less one. Its reset value is 15. Bits 31:4 read as zero and ignore writes. The address answers OKAY,
+  where release 1.0 answers SLVERR, and that is the only difference that a block which never writes
+  VTX_LIMIT shows.
 - VTX_LIMIT is part of the committed set. A commit copies it with the other RW registers, each event takes
   its copy when its pair stream starts, and the event keeps that copy until its last record has left.
 - An event whose vertex table holds more vertices than its limit sends only that many records, the highest
@@ -41,8 +42,9 @@ emission logic takes the event's limit from the shadow of its tag when the event
 last candidate and at least three cycles before its first record, and the next event's end marker cannot
 arrive before this event's last record, as in release 1.0 for the event number and the overflow flag,
 which are taken at the same edge. Each record sent counts down, and the record sent at a count of zero is
-the last. One signal, the last record sent, drives vtx_last, the overflow flag, the table clear, the end
-of emission (so the in-flight count and EVENTS follow) and the clear of the restart flag.
+the last. One signal, the last record sent, drives vtx_last, the overflow flag, the table clear and the
+end of emission, so the in-flight count and EVENTS follow it. The restart flag is still cleared by the
+first record after a core reset.
 
 Cases worked through the plan:
 
@@ -70,15 +72,17 @@ RTL change
 =====================  ==========================================================  =========  =====
 Unit                   Change                                                      Registers  Gates
 =====================  ==========================================================  =========  =====
-dvf_pkg                vtx_limit field in the committed set and in the shadow      0          0
 dvf_axil_regs          RW register at 0x02C, reset 15; committed copy; read        8          35
                        multiplexer and address decode
-dvf_control            vtx_limit in both shadows, loaded at the stream start       8          10
+dvf_control            limit registers beside both shadows, loaded at the stream   8          10
+                       start
+dvf_pair_gen           end_tag register, which release 1.0 does not read, so that  1          0
+                       synthesis removed it there
 dvf_merge_emit         down-counter loaded at the end marker from the shadow of    4          35
                        the event's tag; the last record is the natural last or
                        the one sent at a count of zero; the table clear follows
-dvf_merge_sort         end_tag and the shadows passed to the emission logic        0          0
-Total                                                                              20         80
+dvf_merge_sort         end_tag and the shadow limits passed to the emission logic  0          0
+Total                                                                              21         80
 =====================  ==========================================================  =========  =====
 
 The RTL, model, testbench and test changes are one patch, ``eco/vtx_limit.patch``, which make applies to a
@@ -101,7 +105,7 @@ functional patch, so we compute it from the netlists:
 4. The new cells are placed on free sites at the centre of the cells that they connect to, with every cell
    of the start database locked, and legalized.
 5. The new flops are scan flops, stitched at the ends of the chains of their own clock: the eight cfg_clk
-   flops at the end of chain 7, the twelve core_clk flops at the end of a core_clk chain. Each clock pin
+   flops at the end of chain 7, the thirteen core_clk flops at the end of a core_clk chain. Each clock pin
    joins a leaf net of the same branch as in the patched netlist, ungated for every new flop, and the
    leaf is taken among those of the flops that the new flop exchanges data with, never one behind a lane's
    or a macro's clock gate.
@@ -121,7 +125,7 @@ Estimates, written before the first layout run of the ECO:
 ============================  ========  ===============================================================
 Figure                        Estimate  Basis
 ============================  ========  ===============================================================
-Cells added by the patch      100       20 scan flops and 80 gates from the table above
+Cells added by the patch      100       21 scan flops and 80 gates from the table above
 Cells added by timing repair  300       about ten hold buffers for each of 30 new short paths: 20 scan
                                         links into the new flops, 8 committed-to-shadow paths between
                                         the two trees, the register copies and the counter
@@ -130,7 +134,7 @@ cells_moved                   10        start cells that a resize in the timing 
                                         site; every start cell is otherwise locked; goal at most 20
 cells_removed                 30        the old cones of the changed compare points
 RVT share                     35.8%     release 1.0's 36.0% with 400 cells more, before the leakage pass
-Chain lengths                 1,744 and 231 cycles become at most 1,756 and 239
+Chain lengths                 1,744 and 231 cycles become at most 1,757 and 239
 ============================  ========  ===============================================================
 
 Sign-off

@@ -202,7 +202,8 @@ Resets
 
 Each domain has its own reset, registered once on entry, and every control register (state, valid bits,
 counters and configuration) is reset synchronously. Data registers that travel with a valid bit are not
-reset. At the ports this shows in vtx_data and s_axi_rdata, which are unknown after power-up until the
+reset, nor are registers that are loaded before every use (the configuration shadows and, from release
+1.1 on, the record counter of the emission). At the ports this shows in vtx_data and s_axi_rdata, which are unknown after power-up until the
 first record and the first read, while their valid is low. A reset of one cycle of its clock is enough.
 
 Core reset alone (core_rst_n)
