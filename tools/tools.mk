@@ -16,6 +16,11 @@ EQUIVALENCE = $(PIN) eqcheck
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
 
+# The ECO's timing repair mends only endpoints under the margins and moves no cell for wire length. By
+# default the layout tool also pads endpoints that meet hold narrowly, which took 681 buffers on the
+# release 1.1 change.
+ECO_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves
+
 # SYNTHESIS
 # $(1) is the output folder. The summary lines of the run are printed.
 define synthesis
