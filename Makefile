@@ -85,8 +85,9 @@ $(eval $(call routing_stage,detail_route,$(BUILD)/global_route.odb))
 # ECO
 # Timing is repaired on extracted wires of the routed database, and only what changed is routed again.
 # The stage takes the database that it closes from ECO_FROM.
-$(eval $(call routing_stage,eco,$(BUILD)/detail_route.odb))
-$(BUILD)/eco.odb: export ECO_FROM = detail_route
+ECO_FROM ?= detail_route
+$(eval $(call routing_stage,eco,$(BUILD)/$(ECO_FROM).odb))
+$(BUILD)/eco.odb: export ECO_FROM := $(ECO_FROM)
 $(eval $(call stage,finish,$(BUILD)/eco.odb))
 
 FINAL := $(BUILD)/final
@@ -193,26 +194,86 @@ clean:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks, the flow through placement with its checks and the
-# equivalence proof, then the early constraint check on the placed design.
+# The sign-off command's function checks on release 1.0 and on the patched copy of release 1.1, the flow
+# through placement with its checks and the equivalence proof, then the early constraint check on the
+# placed design.
 SIGNOFF_OUT := $(BUILD)/../signoff
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_vtx_limit.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out $(SIGNOFF_OUT)/ci-function-vtx-limit
 	$(MAKE) ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
 
 # SIGN-OFF
-# The whole run of the sign-off command on the rebuilt GDS, then the project's own checks on the routed
-# netlist and database. The checks run whatever the command says, and the command's exit code is kept
-# for the last line. It stands on a line of its own, so that make -n only prints it.
+# The whole run of the sign-off command on the rebuilt GDS of release 1.0 and of the 1.1 ECO, each followed
+# by the project's own checks on its routed netlist and database. Every run goes ahead whatever the one
+# before it says, and the exit codes are kept for the last line. The command stands on lines of its own,
+# so that make -n only prints it.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CPUS ?= 4-11
-OWN_CHECKS := checks clock-report final-report
-signoff: leakage
+OWN_CHECKS := checks clock-report final-report layout-check
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) ECO_FROM=vtx_limit RTL='$(ECO_RTL)' \
+	TB=$(ECO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset'
+signoff: leakage eco-vtx-limit
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP); \
 		echo $$? > $(BUILD)/signoff.status
-	$(MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(LEAKAGE)/$(TOP).v VT_DESIGN=$(BUILD)/leakage.odb VT_STAGE=leakage
-	exit $$(cat $(BUILD)/signoff.status)
+	$(MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(LEAKAGE)/$(TOP).v VT_DESIGN=$(BUILD)/leakage.odb VT_STAGE=leakage; \
+		echo $$? > $(BUILD)/checks.status
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP)_vtx_limit.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)_vtx_limit; \
+		echo $$? > $(ECO_BUILD)/signoff.status
+	$(ECO_MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(ECO_BUILD)/leakage/$(TOP).v VT_DESIGN=$(ECO_BUILD)/leakage.odb VT_STAGE=leakage; \
+		checks=$$?; $(MAKE) --no-print-directory vtx-limit-frozen; echo $$(( checks | $$? )) > $(ECO_BUILD)/checks.status
+	@for file in $(BUILD)/signoff.status $(BUILD)/checks.status $(ECO_BUILD)/signoff.status $(ECO_BUILD)/checks.status; do \
+		echo "$$file: $$(cat $$file)"; done
+	exit $$(cat $(BUILD)/signoff.status $(BUILD)/checks.status $(ECO_BUILD)/signoff.status $(ECO_BUILD)/checks.status | sort -n | tail -1)
+
+# FINAL LAYOUT AGAINST THE FLOORPLAN
+# The floorplan and scan targets again, on the routed database after the leakage pass.
+layout-check: $(BUILD)/leakage.odb
+	STAGE=leakage $(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/check_floorplan_final.log 2>&1 \
+		|| { grep '^FAIL' $(BUILD)/check_floorplan_final.log | head -20; exit 1; }
+	grep -E '^(outline|utilization|chain|floorplan check)' $(BUILD)/check_floorplan_final.log
 
 # LEAKAGE PASS AND HAND-OFF VIEWS
 include flow/handoff.mk
+include flow/vtx_limit.mk
+
+# RELEASE 1.1: VERTEX RECORD LIMIT
+# The change is an ECO on release 1.0's routed database after the leakage pass. Its RTL, model, bench and
+# test changes are one patch, applied to a copy of the sources, and its layout runs in a build folder of
+# its own through the same stages, with the ECO's database as the timing stage's start.
+ECO_BUILD ?= $(BUILD)_vtx_limit
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SOURCES := design.json $(shell find rtl tb model tests -type f | sort)
+ECO_RTL = $(ECO_SRC)/rtl/dvf_pkg.sv $(filter-out %/dvf_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+.PHONY: eco-src eco-vtx-limit vtx-limit-frozen layout-check handoff
+
+$(ECO_BUILD)/src.inputs: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@sha256sum eco/vtx_limit.patch eco/relocate.py $(ECO_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < eco/vtx_limit.patch
+	python3 eco/relocate.py $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
+eco-vtx-limit: leakage eco-src
+	$(ECO_MAKE) leakage
+
+# The exceptions of the ECO's frozen check, written again from both layouts and held to the committed list.
+vtx-limit-frozen: eco-vtx-limit
+	python3 flow/frozen_except.py --start $(LEAKAGE)/$(TOP).def --final $(ECO_BUILD)/leakage/$(TOP).def \
+		--output $(ECO_BUILD)/frozen_except.toml
+	diff signoff/$(TOP)_vtx_limit.frozen.toml $(ECO_BUILD)/frozen_except.toml
+
+# The hand-off views of both releases.
+handoff: handoff-views eco-vtx-limit
+	$(ECO_MAKE) handoff-views

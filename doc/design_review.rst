@@ -130,14 +130,16 @@ the interface and the plan. Runs named ``test=...`` are runs of the patched top-
      - Each new flop joins a leaf of the same branch as in the patched netlist, ungated for all of them,
        taken among the leaves of the flops that it exchanges data with.
      - Sign-off equivalence (clock gates proved as enables) and gate-level runs on the ECO netlist;
-       the ECO report lists each new flop's leaf and driver.
+       the ECO script takes each new flop's leaf from the nearest register on the same branch (port or
+       clock gate) as in the patched netlist, and its log names that register.
    * - E2
      - Random signatures miss a compare point that differs only at one address of 4,096 (0x02C), and a
        new address decode that is almost always 0 matches a constant net.
      - medium
      - Signatures only propose reusable nets, nearly constant nets are never reused, and the patched
        database's netlist is proved equal to the patched RTL before routing.
-     - The ECO stage's equivalence proof; sign-off equiv and rtl on the final netlist.
+     - The patch script's own simulation rounds, the equivalence proof of the patched database before the
+       timing stage, and sign-off equiv and rtl on the final netlist.
    * - E3
      - A field added at the end of the packed configuration structures renumbers every committed and
        shadow flop, so hundreds of unchanged registers look changed.
@@ -151,7 +153,7 @@ the interface and the plan. Runs named ``test=...`` are runs of the patched top-
      - medium
      - One last-record signal drives vtx_last, the overflow flag, the table clear and the end of
        emission. The restart flag stays cleared by the first record after a core reset.
-     - test=vtx_limit (limited events back to back, EVENTS read after each).
+     - test=vtx_limit (limited events back to back with different limits, EVENTS read after each).
    * - E5
      - About 400 new LVT and SLVT cells push the RVT share under 35%, since release 1.0 ends just above it.
      - medium
@@ -175,17 +177,18 @@ the interface and the plan. Runs named ``test=...`` are runs of the patched top-
        A read of the write-only COMMIT had no stated outcome.
      - low
      - The interface says so, and that COMMIT reads as zero.
-     - test=axi and test=vtx_limit (reads around 0x02C).
+     - test=axi (reads and writes around 0x02C, byte strobes, a read of COMMIT).
    * - E9
      - A configuration reset that clears the committed set at the edge at which a stream starts had no
        stated outcome, so the model could not predict that event's limit.
      - low
      - The collision table gives it: the stream takes the set from before the reset.
-     - test=vtx_limit_resets.
+     - Not covered by the bench: the stream start cannot be seen at the ports, so no run places the
+       reset on that edge. test=vtx_limit_reset covers the reset alone in mid-traffic.
    * - E10
      - Several faults pass the planned tests: the counter loaded from the wrong tag, a last record off by
        one at limit + 1 vertices, the overflow flag left on the natural last entry, an empty event at a
        limit of 1, byte strobes ignored on VTX_LIMIT.
      - low
      - A directed case for each.
-     - test=vtx_limit; mutants on the patched copy.
+     - test=vtx_limit and test=axi; mutants on the patched copy.

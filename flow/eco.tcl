@@ -87,7 +87,10 @@ foreach net [$block getNets] {
 ration_slvt
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
+# A later change can narrow the repair through REPAIR_OPTIONS, so that it leaves endpoints that already
+# meet the margins as they are.
+set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : {}}]
+repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin {*}$repair_options
 
 # Cells that kept their master and place are locked, so that legalization moves only new and resized ones.
 set locked {}

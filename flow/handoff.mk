@@ -5,7 +5,7 @@ SRAM_LIBERTY := $(foreach file,$(LIBERTY),$(if $(findstring fakeram,$(file)),$(f
 RVT_LIBERTY := $(filter-out $(LIBERTY),$(foreach file,$(LIBERTY),$(if $(findstring _LVT_,$(file)),$(subst _LVT_,_RVT_,$(file)))))
 ALL_VT_LIBERTY := $(filter-out $(SRAM_LIBERTY),$(LIBERTY)) $(RVT_LIBERTY) $(SRAM_LIBERTY)
 
-.PHONY: leakage handoff liberty-budgets-case
+.PHONY: leakage handoff-views liberty-budgets-case liberty-scan-case
 
 # LEAKAGE PASS
 # Cells with slack go from LVT and SLVT to their RVT twins on the routed database. The result is a
@@ -31,12 +31,15 @@ leakage: $(LEAKAGE)/$(TOP).gds $(LEAKAGE)/$(TOP).v
 
 # HAND-OFF VIEWS
 # The abstract and the constraints come from one session, each timing view from a session of its
-# own corner. Every view is read back once by an open tool, and the folder ends with its checksums.
+# own mode and corner. Every view is read back once by an open tool, and the folder ends with its checksums.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-handoff_step = HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) LIBERTY='$(ALL_VT_LIBERTY)'
-$(eval $(call inputs,handoff,flow/handoff.tcl $(SETTINGS) $(SDC) flow/scenes.tcl $(BUILD)/leakage.odb \
-	$(LEAKAGE)/$(TOP).gds $(LEAKAGE)/$(TOP).v $(BUILD)/reports/leakage.txt,$(LEAKAGE)/$(TOP).gds $(LEAKAGE)/$(TOP).v))
+HANDOFF_SOURCES := $(BUILD)/leakage.odb $(LEAKAGE)/$(TOP).def $(LEAKAGE)/$(TOP).v $(LEAKAGE)/$(TOP).gds
+HANDOFF_VIEWS := $(foreach corner,ss tt ff,$(HANDOFF)/$(TOP)_$(corner).lib) \
+	$(foreach corner,ss ff,$(HANDOFF)/$(TOP)_shift_$(corner).lib)
+handoff_step = HANDOFF_STEP=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) LIBERTY='$(ALL_VT_LIBERTY)'
+$(eval $(call inputs,handoff,flow/handoff.tcl $(SETTINGS) $(SDC) flow/scenes.tcl $(HANDOFF_SOURCES) \
+	$(BUILD)/reports/leakage.txt,$(LEAKAGE)/$(TOP).gds $(LEAKAGE)/$(TOP).v))
 $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.inputs
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -45,26 +48,32 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.inputs
 	$(call handoff_step,views) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 	for corner in ss tt ff; do \
-		$(call handoff_step,model,$$corner) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1 \
+		$(call handoff_step,model,func,$$corner) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
+		grep '^view:' $(HANDOFF_WORK)/model_$$corner.log; \
+	done
+	for corner in ss ff; do \
+		$(call handoff_step,model,shift,$$corner) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/model_shift_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/model_shift_$$corner.log; exit 1; }; \
+		grep '^view:' $(HANDOFF_WORK)/model_shift_$$corner.log; \
 	done
 	$(call handoff_step,lef_check) $(PIN) openroad -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/lef_check.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/lef_check.log; exit 1; }
 	grep '^lef:' $(HANDOFF_WORK)/lef_check.log
-	$(call handoff_step,liberty_check) $(PIN) sta -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/liberty_check.log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/liberty_check.log; exit 1; }
+	$(call handoff_step,liberty_check) HANDOFF_VIEWS='$(HANDOFF_VIEWS)' $(PIN) sta -no_splash -exit flow/handoff.tcl \
+		> $(HANDOFF_WORK)/liberty_check.log 2>&1 || { tail -20 $(HANDOFF_WORK)/liberty_check.log; exit 1; }
 	grep '^liberty:' $(HANDOFF_WORK)/liberty_check.log
 	$(call liberty_budgets,$(HANDOFF)/$(TOP)_ss.lib,$(LIBERTY_BUDGETS)) > $(HANDOFF_WORK)/liberty_budgets.log 2>&1 \
 		|| { cat $(HANDOFF_WORK)/liberty_budgets.log; exit 1; }
 	cat $(HANDOFF_WORK)/liberty_budgets.log
 	for corner in ss ff; do \
-		$(call handoff_step,spef_check,$$corner) $(PIN) sta -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/spef_check_$$corner.log 2>&1 \
+		$(call handoff_step,spef_check,,$$corner) $(PIN) sta -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/spef_check_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/spef_check_$$corner.log; exit 1; }; \
 		grep -E '^(spef|sta):' $(HANDOFF_WORK)/spef_check_$$corner.log; \
 	done
 	cd $(HANDOFF) && sha256sum $(TOP)* > SHA256SUMS
 
-handoff: $(HANDOFF)/SHA256SUMS
+handoff-views: $(HANDOFF)/SHA256SUMS
 	cat $<
 
 # PORT BUDGETS IN THE SLOW VIEW
@@ -84,3 +93,14 @@ liberty-budgets-case: $(HANDOFF)/SHA256SUMS
 	! $(call liberty_budgets,$(HANDOFF)/$(TOP)_ss.lib,$(subst trk_*=324,trk_*=200,$(LIBERTY_BUDGETS))) \
 		> $(HANDOFF_WORK)/liberty_budgets_case.log 2>&1
 	grep '^FAIL trk_\* inputs' $(HANDOFF_WORK)/liberty_budgets_case.log
+
+# The bad input that the view check must refuse: the slow shift view with the timing groups of its
+# scan ports taken out.
+liberty-scan-case: $(HANDOFF)/SHA256SUMS
+	awk '/^ *pin\("/ { scan = ($$0 ~ /pin\("scan_(in|out)\[/) } \
+		scan && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
+		skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
+		$(HANDOFF)/$(TOP)_shift_ss.lib > $(HANDOFF_WORK)/$(TOP)_shift_ss_case.lib
+	! $(call handoff_step,liberty_check) HANDOFF_VIEWS=$(HANDOFF_WORK)/$(TOP)_shift_ss_case.lib $(PIN) sta -no_splash -exit \
+		flow/handoff.tcl > $(HANDOFF_WORK)/liberty_scan_case.log 2>&1
+	grep '^FAIL dvf_top_shift_ss: chain' $(HANDOFF_WORK)/liberty_scan_case.log

@@ -16,8 +16,7 @@ switch $::env(HANDOFF_STEP) {
         # CONSTRAINTS BY MODE
         # The constraints are written as the session resolved them, with the reference registers of
         # the port delays. The driving cell loses its library, which names whichever corner was read
-        # first. The timing views take the functional file without driving cells, because the model
-        # would count the driver into every arc.
+        # first.
         foreach mode $timing_modes {
             write_sdc -mode $mode $work/$mode.sdc
             set source [open $work/$mode.sdc]
@@ -29,42 +28,62 @@ switch $::env(HANDOFF_STEP) {
             }
             close $output
         }
-        set output [open $work/view.sdc w]
-        foreach line [split [exec cat $handoff/dvf_top_func.sdc] \n] {
-            if {![string match set_driving_cell* $line]} {
-                puts $output $line
+
+        # The timing views come from the functional and shift files without driving cells, because the
+        # model would count the driver into every arc.
+        foreach mode {func shift} {
+            set output [open $work/view_$mode.sdc w]
+            foreach line [split [exec cat $handoff/dvf_top_$mode.sdc] \n] {
+                if {![string match set_driving_cell* $line]} {
+                    puts $output $line
+                }
             }
+            close $output
         }
-        close $output
     }
 
     model {
-        # TIMING VIEW OF ONE CORNER
+        # TIMING VIEW OF ONE MODE AND CORNER
         # One corner is loaded a session, or the fast view takes the slow clock-to-output times.
+        set mode $::env(HANDOFF_MODE)
         set corner $::env(HANDOFF_CORNER)
         read_db $::env(BUILD)/leakage.odb
         foreach file $::env(LIBERTY) {
             read_liberty [string map [list _SS_ _[string toupper $corner]_] $file]
         }
-        read_sdc $work/view.sdc
+        read_sdc $work/view_$mode.sdc
 
         # The platform's rules hold one process corner, so the wires of every corner are the same.
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        # The shift view reads the file that the functional session of its corner wrote.
         set spef [expr {$corner eq "tt" ? "$work" : "$handoff"}]/dvf_top_$corner.spef
-        write_spef $spef
+        if {$mode eq "func"} {
+            extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+            write_spef $spef
+        }
         read_spef $spef
         report_checks -path_delay min_max -digits 1
-        write_timing_model -library_name dvf_top_$corner -cell_name dvf_top $work/dvf_top_$corner.lib
+        set library [expr {$mode eq "func" ? "dvf_top_$corner" : "dvf_top_${mode}_$corner"}]
+        write_timing_model -library_name $library -cell_name dvf_top $work/$library.lib
 
-        # The view states its mode and corner, since the test modes have no view of their own.
-        set source [open $work/dvf_top_$corner.lib]
+        # MODE AND CORNER IN THE VIEW
+        # The held ports are read from the constraints, and the periods from the session.
+        set settings {}
+        foreach {line value port} [regexp -all -inline -line {^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]} \
+                [exec cat $work/view_$mode.sdc]] {
+            lappend settings "$port $value"
+        }
+        foreach clock {core_clk cfg_clk} {
+            lappend settings [format "%s %g ps" $clock [get_property [get_clocks $clock] period]]
+        }
+        set comment "dvf_top, $mode mode only ([join $settings {, }]), [string toupper $corner] corner"
+        puts "view: $library.lib, $comment"
+        set source [open $work/$library.lib]
         set text [read $source]
         close $source
-        set comment "dvf_top, func mode only (test_mode 0, scan_en 0), [string toupper $corner] corner"
         if {[regsub {comment : "[^"]*";} $text "comment : \"$comment\";" text] != 1} {
-            error "handoff: no comment line in the $corner view"
+            error "handoff: no comment line in the $library view"
         }
-        set output [open $handoff/dvf_top_$corner.lib w]
+        set output [open $handoff/$library.lib w]
         puts -nonewline $output $text
         close $output
     }
@@ -88,15 +107,61 @@ switch $::env(HANDOFF_STEP) {
 
     liberty_check {
         # TIMING VIEWS READ BACK
-        foreach corner {ss tt ff} {
-            read_liberty $handoff/dvf_top_$corner.lib
-            set cell [get_lib_cells dvf_top_$corner/dvf_top]
-            set pins [llength [get_lib_pins dvf_top_$corner/dvf_top/*]]
-            set arcs [llength [$cell timing_arc_sets]]
-            puts "liberty: dvf_top_$corner $pins pins, $arcs arc sets"
-            if {$arcs == 0} {
-                error "handoff: the $corner view has no timing arcs"
+        # A shift view must time every chain at its ports, or the chip cannot time its scan paths.
+        # Chain 7 holds the cfg_clk registers and the others the core_clk registers.
+        if {[llength $::env(HANDOFF_VIEWS)] == 0} {
+            error "handoff: no timing views to read"
+        }
+        set failures 0
+        foreach file $::env(HANDOFF_VIEWS) {
+            set known [get_libs -quiet *]
+            read_liberty $file
+            foreach library [get_libs *] {
+                if {$library ni $known} {
+                    set library [get_name $library]
+                    break
+                }
             }
+            set cell [get_lib_cells $library/dvf_top]
+            set pins [llength [get_lib_pins $library/dvf_top/*]]
+
+            # The tree's own arcs have no related pin.
+            set arcs {}
+            foreach arc_set [$cell timing_arc_sets] {
+                set from [$arc_set from]
+                if {$from ne "NULL"} {
+                    lappend arcs [list [$from name] [[$arc_set to] name] [$arc_set role]]
+                }
+            }
+            set count [llength [$cell timing_arc_sets]]
+            puts "liberty: $library $pins pins, $count arc sets"
+            if {$count == 0} {
+                puts "FAIL $library: no timing arcs"
+                incr failures
+            }
+            if {![string match dvf_top_shift_* $library]} continue
+
+            set chains 0
+            for {set chain 0} {$chain < $chain_count} {incr chain} {
+                set clock [expr {$chain == $chain_count - 1 ? "cfg_clk" : "core_clk"}]
+                set missing {}
+                foreach {pin role name} [list scan_in\[$chain\] setup setup scan_in\[$chain\] hold hold \
+                        scan_out\[$chain\] {Reg Clk to Q} {clock to output}] {
+                    if {[list $clock $pin $role] ni $arcs} {
+                        lappend missing "$name at $pin"
+                    }
+                }
+                if {[llength $missing]} {
+                    puts "FAIL $library: chain $chain has no $clock arc for [join $missing {, }]"
+                    incr failures
+                } else {
+                    incr chains
+                }
+            }
+            puts "liberty: $library, $chains of $chain_count chains with setup, hold and clock to output arcs at their ports"
+        }
+        if {$failures} {
+            error "handoff: $failures failures in the timing views"
         }
     }
 

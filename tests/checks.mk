@@ -6,7 +6,8 @@ CHECK_NETLIST ?= $(CHECKS)/place_repair.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 VT_DESIGN ?= $(BUILD)/place_repair.odb
 CELL_MODELS := $(PLATFORM)/verilog/stdcell
-MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram7_256x34.sv
+TB ?= tb
+MACRO_MODELS := $(TB)/models/fakeram7_128x64.sv $(TB)/models/fakeram7_256x34.sv
 CHECK_SECONDS := 600
 
 SCAN_RUN ?= $(CHECKS)/scan_sim
@@ -54,7 +55,7 @@ scan-sim: $(CHECK_NETLIST)
 	$(call netlist_models,$(SCAN_RUN),$(CHECK_NETLIST))
 	python3 tests/netlist_probes.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --output $(SCAN_RUN)/scan_probes.svh \
 		> $(SCAN_RUN)/probes.log
-	$(call bench_run,$(SCAN_RUN),scan_shift_tb,$(SIM_NETLIST) tb/scan_shift_tb.sv $(SCAN_RUN)/cells.v \
+	$(call bench_run,$(SCAN_RUN),scan_shift_tb,$(SIM_NETLIST) $(TB)/scan_shift_tb.sv $(SCAN_RUN)/cells.v \
 		$(CHECK_NETLIST) $(MACRO_MODELS),SCAN,chain|capture|SCAN|  +[0-9])
 
 # FOUR STATES AFTER RESET
@@ -65,20 +66,20 @@ xcheck-rtl:
 	rm -rf $(XCHECK_RUN)/rtl
 	mkdir -p $(XCHECK_RUN)/rtl
 	touch $(XCHECK_RUN)/rtl/gate_probes.svh
-	$(call bench_run,$(XCHECK_RUN)/rtl,xcheck_tb,$(RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
-		tb/xcheck_tb.sv,XCHECK,XCHECK)
+	$(call bench_run,$(XCHECK_RUN)/rtl,xcheck_tb,$(RTL) $(TB)/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
+		$(TB)/xcheck_tb.sv,XCHECK,XCHECK)
 
 xcheck-netlist: $(CHECK_NETLIST)
 	rm -rf $(XCHECK_RUN)/netlist
 	mkdir -p $(XCHECK_RUN)/netlist
 	$(call netlist_models,$(XCHECK_RUN)/netlist,$(CHECK_NETLIST))
 	python3 tests/netlist_probes.py --netlist $(CHECK_NETLIST) --output $(XCHECK_RUN)/netlist/gate_probes.svh
-	$(call bench_run,$(XCHECK_RUN)/netlist,xcheck_tb,$(SIM_NETLIST) tb/xcheck_tb.sv $(XCHECK_RUN)/netlist/cells.v \
+	$(call bench_run,$(XCHECK_RUN)/netlist,xcheck_tb,$(SIM_NETLIST) $(TB)/xcheck_tb.sv $(XCHECK_RUN)/netlist/cells.v \
 		$(CHECK_NETLIST) $(MACRO_MODELS),XCHECK,XCHECK)
 
 # The top-level testbench in four states, for its runs with a reset of each domain alone and for the
 # register accesses. Its includes are copied into the run folder, which is the simulator's include path.
-XCHECK_BENCH_TESTS := core_reset cfg_reset axi
+XCHECK_BENCH_TESTS ?= core_reset cfg_reset axi
 XCHECK_BENCH_RUNS := $(addprefix xcheck-bench-,$(XCHECK_BENCH_TESTS))
 
 .PHONY: $(XCHECK_BENCH_RUNS)
@@ -88,9 +89,9 @@ xcheck-bench: $(XCHECK_BENCH_RUNS)
 $(XCHECK_BENCH_RUNS): xcheck-bench-%:
 	rm -rf $(XCHECK_RUN)/bench/$*
 	mkdir -p $(XCHECK_RUN)/bench/$*
-	cp tb/dvf_tb_*.svh $(XCHECK_RUN)/bench/$*/
-	$(call bench_run,$(XCHECK_RUN)/bench/$*,dvf_tb,$(RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
-		tb/dvf_tb.sv +test=$*,BENCH,BENCH|CHECKED)
+	cp $(TB)/dvf_tb_*.svh $(XCHECK_RUN)/bench/$*/
+	$(call bench_run,$(XCHECK_RUN)/bench/$*,dvf_tb,$(RTL) $(TB)/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
+		$(TB)/dvf_tb.sv +test=$*,BENCH,BENCH|CHECKED)
 
 # VT MIX
 vt-mix: $(VT_DESIGN)
