@@ -14,3 +14,18 @@ dvf_top,setup_slack_ns,0.021456
 dvf_top,synth_cells,55500
 dvf_top,timed_endpoints,75545
 dvf_top,wire_length_um,296150
+dvf_top_vtx_limit,bench_cycles,3191
+dvf_top_vtx_limit,bench_event_cycles,373
+dvf_top_vtx_limit,bench_vertex_latency_cycles,431
+dvf_top_vtx_limit,cell_area_um2,10001.4
+dvf_top_vtx_limit,core_area_um2,20869.2
+dvf_top_vtx_limit,die_area_um2,22172.8
+dvf_top_vtx_limit,excepted_endpoints,0
+dvf_top_vtx_limit,exceptions,6
+dvf_top_vtx_limit,hold_slack_ns,0.009626
+dvf_top_vtx_limit,period_ns,0.924
+dvf_top_vtx_limit,power_mw,55.0325
+dvf_top_vtx_limit,setup_slack_ns,0.021459
+dvf_top_vtx_limit,synth_cells,56127
+dvf_top_vtx_limit,timed_endpoints,75671
+dvf_top_vtx_limit,wire_length_um,298546
