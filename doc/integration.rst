@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for the chip that places nine ``dvf_top`` slices, one per phi sector. The ports and
 registers are specified in doc/interface.rst. Unless a figure names another run, it comes from the
-release sign-off run of commit 66dcaa3, recorded in runs/release.rst.
+release sign-off run of commit 66dcaa3, recorded in runs/release.rst. Release 1.1 adds the VTX_LIMIT
+register by an ECO on that layout, and its differences are given in the last section.
 
 Outline and pins
 ----------------
@@ -89,7 +90,10 @@ Views
 ``make handoff`` writes the views into build/dvf_top/handoff/ from the database after the ECO stage and
 the leakage pass: the GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SDC of each
 mode, SPEF at the slow and fast corners, and the Vt-mix report. Each timing view is written in a session
-of its own corner, from the functional constraints without driving cells, and covers func mode only.
+of its own mode and corner, from the mode's constraints without driving cells: func mode at SS, TT and FF,
+and shift mode at SS and FF (``dvf_top_shift_ss.lib`` and ``dvf_top_shift_ff.lib``), so that the chip can
+time its scan chains through the block. The read-back check requires setup and hold arcs at every
+scan_in and a clock-to-output arc at every scan_out in the shift views.
 The kit has one set of extraction rules, so the two SPEF files describe the same wires. Each view is read
 back once by an open tool.
 
@@ -104,3 +108,29 @@ SRAMs
 
 The four SRAM macros have typical-corner Liberty only. Their timing carries a 10% derate at every corner,
 and each is taken at 2 mW for power and drop. Every figure that rests on them is an estimate.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0 with the VTX_LIMIT change made on it (runs/eco_vtx_limit.rst).
+Outline, pins, supply straps, clock trees and every cell of release 1.0 but the listed ones are unchanged,
+as the ECO's frozen check shows. ``make handoff`` writes its views into build/dvf_top_vtx_limit/handoff/
+beside those of release 1.0. The figures below come from the recording run of the ECO's sign-off
+configuration on the layout of commit 30398d1.
+
+===============================  =========================================================
+Item                             Release 1.1
+===============================  =========================================================
+Chains on core_clk               chains 0 to 4 and 6 hold 1,744 flops, chain 5 holds 1,757
+Chain on cfg_clk                 chain 7 holds 239 flops
+core_clk insertion, SS/TT/FF     222.8 / 162.7 / 128.8 ps
+cfg_clk insertion, SS/TT/FF      228.1 / 169.6 / 136.4 ps
+Registers on the port paths      within 8.6 ps of their clock's mean at SS
+Static drop, VDD / VSS           1.25% / 0.85% (estimates), so the chip's share stays
+                                 1.75% / 2.15%
+Standard cells                   62,222 without fill, taps and decaps (Vt check)
+===============================  =========================================================
+
+The new flops are at the ends of chains 5 and 7, so a test program written for release 1.0 must lengthen
+those two chains by 13 and 8 cycles.
+

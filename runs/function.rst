@@ -95,3 +95,35 @@ At a release the unit benches do not count, and the command refuses a release ru
 The whole release run (runs/release.rst) passed coverage and mutants on the top bench alone: 95.2% of
 lines and 94.8% of branches by that bench (the note of the run that recorded the figures), and 28 of 30
 and 18 of 20 mutants caught, with the same four survivors.
+
+Release 1.1
+-----------
+
+The patched bench has twelve runs: the ten of release 1.0, whose cases now also carry the committed
+limit, and two new ones. test=vtx_limit sends events at limits of 1, 5 and 16 records, an event of exactly
+limit + 1 vertices, the overflow flag on a limited last record, six full events back to back whose limits
+are committed in mid-traffic so that two events with different limits are in flight, and empty and
+one-track events at limits of 1 and 3, with EVENTS read after each event. test=vtx_limit_reset sets a
+limit and then resets each domain alone in mid-traffic, the core once in mid-emission, with a read and a
+write of VTX_LIMIT in the first cycle after each reset. test=axi now covers VTX_LIMIT's byte strobes and
+the addresses around it, and the random runs draw limits for some events.
+
+Run on the release 1.0 RTL, the two new runs, test=axi, test=cfg_reset and both random runs fail, each
+on the limit or on the answer at 0x02C; the other six pass, as they never set a limit. The merge unit's
+bench ties the two new limit inputs to 15, so the limit is tested at the top level only.
+
+======================================  ===========  =================================================
+Check                                   Commit       Result
+======================================  ===========  =================================================
+bench, twelve runs and three unit       49d97ac      pass; event_cycles 373, vertex_latency_cycles 431
+benches, patched copy
+coverage (lines and branches)           49d97ac      pass; 99.7% and 99.6%, 95.2% and 94.9% by the top
+                                                     bench alone
+mutants, patched copy                   49d97ac      pass; 28 of 30 and 18 of 20 caught, the same four
+                                                     survivors
+four states after reset, patched copy   49d97ac      pass; core_reset, cfg_reset, axi, vtx_limit_reset
+======================================  ===========  =================================================
+
+The draw of mutants did not fall on the new logic. Fifteen mutants of the new logic written by hand,
+among them the faults of review finding E10, were each caught by the patched bench, three of them only by
+the new runs; they are not part of the sign-off command's draw.

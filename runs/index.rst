@@ -91,7 +91,28 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 0 (stock rules aside)
      - 62,113 placed
      - 22,172.8 um^2 die
+   * - `eco_vtx_limit.rst`_, release 1.1 ECO, first sign-off
+     - working tree before 49d97ac
+     - whole sign-off, SIGNOFF FAIL: electrical (12 AXI address ports met new logic without a buffer)
+     - +21.5
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 62,222 placed
+     - 22,172.8 um^2 die
+   * - `eco_vtx_limit.rst`_, release 1.1 ECO, recording run
+     - 49d97ac
+     - whole sign-off with --record, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 62,222 placed
+     - 22,172.8 um^2 die
 
+.. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _lane_count.rst: lane_count.rst
 .. _signoff_pass.rst: signoff_pass.rst
 .. _first_full_pass.rst: first_full_pass.rst
