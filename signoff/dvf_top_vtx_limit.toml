@@ -120,7 +120,9 @@ workload = "test=workload"
 # that the ECO's plan wrote down before its first layout run (doc/eco_vtx_limit.rst).
 # The exceptions are listed by name in the included file, which make writes from both layouts
 # (make vtx-limit-frozen): the new flops, which are new sinks of the tree, the cells that the patch left
-# without loads, and the start cells that the timing stage resized and legalization moved.
+# without loads, and the start cells that the timing stage resized and legalization moved. Three kinds are
+# left out: netlist and logic, because the ECO changes the function, and base_layers, because new cells
+# and the fill around them change the base layers.
 [frozen]
 start = "build/dvf_top/leakage/dvf_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
