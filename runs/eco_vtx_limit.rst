@@ -128,5 +128,6 @@ The project's own checks passed on the ECO's database: scan shift and capture th
 test=vtx_limit_reset, the Vt mix (SLVT 18.3%, RVT 36.0%), the clock report (core_clk 222.0 ps, cfg_clk
 +6.3 ps from it at SS) and the floorplan check on the final layout.
 
-Not checked: the patch script has no case in which a new flop sits behind a clock gate, or in which an
-output port or an existing clock gate changes function; it stops on both.
+Not checked: the patch script stops on a changed output port, a new clock gate or a register changed at
+another pin than D, and it has not been tried on new flops behind a clock gate or on a changed clock gate
+enable, which it handles in its code.
