@@ -110,10 +110,10 @@ functional patch, so we compute it from the netlists:
    leaf is taken among those of the flops that the new flop exchanges data with, never one behind a lane's
    or a macro's clock gate.
 6. Cells whose outputs no longer drive anything are removed.
-7. Before any routing, the patched database's netlist is proved equal to the patched RTL. Random
+7. Only the new and changed nets are routed, incrementally.
+8. Before the timing stage, the patched database's netlist is proved equal to the patched RTL. Random
    signatures only propose which nets can be reused. A net that is nearly constant on the random values
    (the decode of one address among 4,096, say) is never reused, and the proof catches any false match.
-8. Only the new and changed nets are routed, incrementally.
 
 The block's ECO stage (flow/eco.tcl, taking this database as ECO_FROM) then repairs setup and hold on
 extracted wires, and the fill, the leakage pass, GDS, netlist and hand-off views follow as for release 1.0.
