@@ -134,3 +134,11 @@ Standard cells                   62,222 without fill, taps and decaps (Vt check)
 The new flops are at the ends of chains 5 and 7, so a test program written for release 1.0 must lengthen
 those two chains by 13 and 8 cycles.
 
+The slow view of release 1.1 meets the port budgets too (``make handoff`` in a fresh checkout of commit
+30398d1). The track input's setup needs at most 265.7 ps of its 296 ps, trk_ready 190.7 ps, the vertex
+outputs 323.5 ps of 481, the AXI inputs 549.9 ps of 990 and the AXI outputs 529.7 ps of 990. The output
+arcs are 33 to 87 ps longer than release 1.0's. On s_axi_rvalid the cells are the same, and the path
+through the configuration reset is slower because the ECO joined nine new loads to the INVx1 that drives
+the inverted reset (``_065537_``, fanout 5 to 14, slew 96 to 197 ps at SS). The timing stage left it,
+since those paths have slack.
+

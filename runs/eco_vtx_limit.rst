@@ -128,6 +128,13 @@ The project's own checks passed on the ECO's database: scan shift and capture th
 test=vtx_limit_reset, the Vt mix (SLVT 18.3%, RVT 36.0%), the clock report (core_clk 222.0 ps, cfg_clk
 +6.3 ps from it at SS) and the floorplan check on the final layout.
 
+A weakness that the hand-off's budget check showed: the patch joined the reset logic of nine new
+registers to ``_065537_``, an INVx1 that drives the inverted configuration reset, because it was the first
+routed net with the right values and support. Its fanout went from 5 to 14 and its slew from 96 to 197 ps
+at SS, and the clock-to-output arcs of the AXI and vertex outputs in the slow view grew by 33 to 87 ps
+(s_axi_rvalid 442.5 to 529.7 ps of 990). Every budget still holds, and the timing stage repairs only
+misses. The patch script does not yet weigh a net's drive and load when it chooses among equal nets.
+
 Not checked: the patch script stops on a changed output port, a new clock gate or a register changed at
 another pin than D, and it has not been tried on new flops behind a clock gate or on a changed clock gate
 enable, which it handles in its code.
