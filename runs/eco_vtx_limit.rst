@@ -138,3 +138,26 @@ misses. The patch script does not yet weigh a net's drive and load when it choos
 Not checked: the patch script stops on a changed output port, a new clock gate or a register changed at
 another pin than D, and it has not been tried on new flops behind a clock gate or on a changed clock gate
 enable, which it handles in its code.
+
+Fresh rebuild and hand-off
+--------------------------
+
+``make signoff`` ran as one command in a fresh checkout of commit 30398d1 with an empty home folder, and
+took 72.0 minutes. It rebuilt release 1.0 to the GDS, made the ECO on it and signed off both::
+
+    SIGNOFF PASS dvf_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dvf_top_vtx_limit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/dvf_top/signoff.status: 0
+    build/dvf_top/checks.status: 0
+    build/dvf_top_vtx_limit/signoff.status: 0
+    build/dvf_top_vtx_limit/checks.status: 0
+
+The DEF of each release came out with the same SHA-256 as the one described above, so release 1.0 still
+rebuilds exactly after the changes to the ECO stage's script, and the ECO repeats. The ECO's run compared
+its figures with its rows of runs/signoff.csv this time (30 checks). The own checks passed on both: scan
+shift and capture (5,249 and 5,288 cycles), the four-state runs, the Vt mix, the clock report, the
+floorplan check on the final layout, and the rewritten frozen exceptions matched the committed list.
+
+``make handoff`` in the same checkout wrote the views of both releases in 7.6 minutes, each with func
+Liberty at SS, TT and FF and shift Liberty at SS and FF, and all eight chains had their scan arcs in both
+shift views. Both slow views passed the port budgets; release 1.1's figures are in doc/integration.rst.
