@@ -161,3 +161,21 @@ floorplan check on the final layout, and the rewritten frozen exceptions matched
 ``make handoff`` in the same checkout wrote the views of both releases in 7.6 minutes, each with func
 Liberty at SS, TT and FF and shift Liberty at SS and FF, and all eight chains had their scan arcs in both
 shift views. Both slow views passed the port budgets; release 1.1's figures are in doc/integration.rst.
+
+Release run
+-----------
+
+``signoff run signoff/dvf_top_vtx_limit.toml --release`` ran in the same fresh checkout, moved on to commit
+f5c81b1 (whose later commits changed documents and comments only), beside the locked limits, on the layout
+that make signoff had built. It took 22.4 minutes::
+
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS dvf_top_vtx_limit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open. At the release bars only the top bench counts: it reached 99.6% of lines and 99.6% of
+branches, and caught 28 of 30 and 18 of 20 mutants, with the same four survivors as release 1.0.

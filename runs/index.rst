@@ -111,6 +111,26 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 0 (stock rules aside)
      - 62,222 placed
      - 22,172.8 um^2 die
+   * - `eco_vtx_limit.rst`_, release 1.1, make signoff in a fresh checkout
+     - 30398d1
+     - both releases rebuilt and signed off, SIGNOFF PASS twice, own checks passed
+     - +21.5
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 62,222 placed
+     - 22,172.8 um^2 die
+   * - `eco_vtx_limit.rst`_, release 1.1
+     - f5c81b1
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 62,222 placed
+     - 22,172.8 um^2 die
 
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _lane_count.rst: lane_count.rst
