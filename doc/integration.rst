@@ -115,8 +115,8 @@ Release 1.1
 Release 1.1 is the layout of release 1.0 with the VTX_LIMIT change made on it (runs/eco_vtx_limit.rst).
 Outline, pins, supply straps, clock trees and every cell of release 1.0 but the listed ones are unchanged,
 as the ECO's frozen check shows. ``make handoff`` writes its views into build/dvf_top_vtx_limit/handoff/
-beside those of release 1.0. The figures below come from the recording run of the ECO's sign-off
-configuration on the layout of commit 30398d1.
+beside those of release 1.0. The figures below come from the release run of the ECO's sign-off
+configuration at commit f5c81b1 (runs/eco_vtx_limit.rst), whose recording run gave the same.
 
 ===============================  =========================================================
 Item                             Release 1.1
