@@ -32,12 +32,16 @@ endef
 # EQUIVALENCE CHECK
 # $(1) is the check's folder, $(2) the layout database. The checker refuses links and inputs in its
 # working folder, so it runs in the real folder with its inputs one level down. The scan outputs are
-# taken off both sides and the taps off the netlist, and the scan enable is held low.
+# taken off both sides and the taps off the netlist, and the scan enable is held low. The hints are the
+# stages of the synthesis that the database came from, which a later pass on it names in SYNTH_STAGES,
+# and the reference is read from the RTL, or from the netlist in EQUIVALENCE_REFERENCE.
+SYNTH_STAGES ?= $(BUILD)/synth/stages
+EQUIVALENCE_REFERENCE ?= $(RTL)
 define equivalence_check
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	$(REFERENCE) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL) > $(1)/reference.log 2>&1
-	cp -r $(BUILD)/synth/stages $(1)/in/stages
+	$(REFERENCE) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(EQUIVALENCE_REFERENCE) > $(1)/reference.log 2>&1
+	cp -r $(SYNTH_STAGES) $(1)/in/stages
 	EQ_DATABASE=$(2) EQ_NETLIST=$(1)/in/net.v $(LAYOUT) tools/eqcheck_netlist.tcl > $(1)/netlist.log 2>&1
 	sed 's#@LIBERTY@#$(foreach file,$(LIBERTY),'$(file)',)#; s#,\]#]#; s#@THREADS@#$(THREADS)#' tools/eqcheck.yaml > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
