@@ -192,3 +192,80 @@ the interface and the plan. Runs named ``test=...`` are runs of the patched top-
      - low
      - A directed case for each.
      - test=vtx_limit and test=axi; mutants on the patched copy.
+
+Release 1.2 power and area recovery
+-----------------------------------
+
+The plan of the recovery pass (doc/power_recovery.rst) was read in the same way before its first layout
+run, by a reviewer who had no part in it and was given the requirements, the plan and the pass's targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The estimates leave 0.22 mW to the 53.4 mW goal, under the 1% accuracy of the session that made
+       them. The two swap figures spend the same slack (a 40 ps path with five SLVT and ten LVT stages
+       takes 20 ps in the first swap, and has room for one LVT stage more), and the hold figure is the
+       census's without the guard.
+     - high
+     - The plan says the sum is an upper bound. The recovery stage's database is measured before the
+       later stages, with downsizing by slack as the measure that follows if less than 0.3 mW is left.
+     - The sign-off run's power_mw goal; the recovery record's power table.
+   * - P2
+     - The 9 ps setup offset between the flow and sign-off compares two different worst paths; on the
+       divider path it is at most 5.7 ps. Buffer removal then adds load on drivers (2.6 fF on an SDFHx1
+       is about 18 ps at SS) with no setup check, and the ECO stage repairs setup only to 5 ps.
+     - high
+     - No offset is assumed. The pass's ECO stage repairs setup to 10 ps on extracted wires.
+     - setup_slack_ns goal of sign-off; the ECO stage's report in the recovery record.
+   * - P3
+     - Buffer removal judged on a chain's worst path can miss: a branch whose own path is tighter, two
+       chains in series on one path that each see the whole slack, and paths from the driver that the
+       changed load or shorter wire makes faster.
+     - medium
+     - Each buffer is judged on the worst path through it; chains coupled to another chain stay whole;
+       the ECO stage pads what misses on extracted wires, and cells_added has a goal.
+     - hold_slack_ns goal of sign-off; the ECO stage's hold padding in the recovery record.
+   * - P4
+     - Sizing the reset inverter after the hold decisions takes about 24 ps of hold from the paths of
+       its 14 loads after they were left at 12 ps.
+     - medium
+     - The inverter is sized first, before any decision on timing.
+     - The recovery stage's order; hold at FF in sign-off.
+   * - P5
+     - Nothing holds the slow view's output arcs near release 1.0's: the swaps reach the port paths,
+       which have 157 and 460 ps of slack, in their first batches.
+     - medium
+     - The cells on the paths of the data and reset ports keep their threshold voltage.
+     - The hand-off view's port budgets, with the arcs beside release 1.0's and 1.1's in the integration
+       notes.
+   * - P6
+     - The SRAMs stand at 14.11 mW (Liberty plus estimate), not at the 2 mW estimate alone, so the
+       goal's 1.63 mW is 4.0% of the 40.92 mW that can change.
+     - low
+     - The plan states the basis.
+     - None: a statement of the basis.
+   * - P7
+     - Removals on SRAM inputs rest on a typical-only model with a 10% derate, an error of about 5 ps
+       against a guard of 2 ps.
+     - low
+     - Chains into SRAM inputs stay whole.
+     - The recovery stage's report (chains kept whole).
+   * - P8
+     - The frozen exceptions are written from both layouts, so nothing bounds the cells moved, removed
+       or added.
+     - low
+     - Goals for cells_moved (20), cells_removed (3,186) and cells_added (500).
+     - The sign-off run's goals.
+   * - P9
+     - The flow proves the database against the patched RTL, not against release 1.1's patched
+       synthesis, and only after the hand-off views.
+     - low
+     - The flow's proof takes release 1.1's patched synthesis as its reference and runs before sign-off.
+     - make power-recovery (recovery-equivalence); sign-off's equiv check.
