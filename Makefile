@@ -194,7 +194,8 @@ clean:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks on release 1.0 and on the patched copy of release 1.1, the flow
+# The sign-off command's function checks on release 1.0 and on the patched copy of release 1.1, the lock
+# and design checks of release 1.2's configuration, whose design is that patched copy, the flow
 # through placement with its checks and the equivalence proof, then the early constraint check on the
 # placed design.
 SIGNOFF_OUT := $(BUILD)/../signoff
@@ -203,20 +204,22 @@ ci:
 	$(MAKE) eco-src
 	signoff run signoff/$(TOP)_vtx_limit.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out $(SIGNOFF_OUT)/ci-function-vtx-limit
+	signoff run signoff/$(TOP)_recovery.toml --only lock,design -j $(THREADS) --out $(SIGNOFF_OUT)/ci-recovery
 	$(MAKE) ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
 
 # SIGN-OFF
-# The whole run of the sign-off command on the rebuilt GDS of release 1.0 and of the 1.1 ECO, each followed
-# by the project's own checks on its routed netlist and database. Every run goes ahead whatever the one
+# The whole run of the sign-off command on the rebuilt GDS of release 1.0, of the 1.1 ECO and of the 1.2
+# recovery pass, each followed by the project's own checks on its routed netlist and database. Every run goes ahead whatever the one
 # before it says, and the exit codes are kept for the last line. The command stands on lines of its own,
 # so that make -n only prints it.
 SIGNOFF_JOBS ?= 8
+STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD),$(build)/signoff.status $(build)/checks.status)
 SIGNOFF_CPUS ?= 4-11
 OWN_CHECKS := checks clock-report final-report layout-check
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) ECO_FROM=vtx_limit RTL='$(ECO_RTL)' \
 	TB=$(ECO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset'
-signoff: leakage eco-vtx-limit
+signoff: leakage eco-vtx-limit power-recovery
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP); \
 		echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(LEAKAGE)/$(TOP).v VT_DESIGN=$(BUILD)/leakage.odb VT_STAGE=leakage; \
@@ -225,9 +228,12 @@ signoff: leakage eco-vtx-limit
 		echo $$? > $(ECO_BUILD)/signoff.status
 	$(ECO_MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(ECO_BUILD)/leakage/$(TOP).v VT_DESIGN=$(ECO_BUILD)/leakage.odb VT_STAGE=leakage; \
 		checks=$$?; $(MAKE) --no-print-directory vtx-limit-frozen; echo $$(( checks | $$? )) > $(ECO_BUILD)/checks.status
-	@for file in $(BUILD)/signoff.status $(BUILD)/checks.status $(ECO_BUILD)/signoff.status $(ECO_BUILD)/checks.status; do \
-		echo "$$file: $$(cat $$file)"; done
-	exit $$(cat $(BUILD)/signoff.status $(BUILD)/checks.status $(ECO_BUILD)/signoff.status $(ECO_BUILD)/checks.status | sort -n | tail -1)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP)_recovery.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)_recovery; \
+		echo $$? > $(REC_BUILD)/signoff.status
+	$(REC_MAKE) -k $(OWN_CHECKS) recovery-leakage CHECK_NETLIST=$(REC_BUILD)/leakage/$(TOP).v VT_DESIGN=$(REC_BUILD)/leakage.odb \
+		VT_STAGE=leakage; checks=$$?; $(MAKE) --no-print-directory recovery-frozen; echo $$(( checks | $$? )) > $(REC_BUILD)/checks.status
+	@for file in $(STATUS_FILES); do echo "$$file: $$(cat $$file)"; done
+	exit $$(cat $(STATUS_FILES) | sort -n | tail -1)
 
 # FINAL LAYOUT AGAINST THE FLOORPLAN
 # The floorplan and scan targets again, on the routed database after the leakage pass.
@@ -239,6 +245,7 @@ layout-check: $(BUILD)/leakage.odb
 # LEAKAGE PASS AND HAND-OFF VIEWS
 include flow/handoff.mk
 include flow/vtx_limit.mk
+include flow/recovery.mk
 
 # RELEASE 1.1: VERTEX RECORD LIMIT
 # The change is an ECO on release 1.0's routed database after the leakage pass. Its RTL, model, bench and
@@ -274,6 +281,43 @@ vtx-limit-frozen: eco-vtx-limit
 		--output $(ECO_BUILD)/frozen_except.toml
 	diff signoff/$(TOP)_vtx_limit.frozen.toml $(ECO_BUILD)/frozen_except.toml
 
-# The hand-off views of both releases.
-handoff: handoff-views eco-vtx-limit
+# The hand-off views of every release.
+handoff: handoff-views eco-vtx-limit power-recovery
 	$(ECO_MAKE) handoff-views
+	$(REC_MAKE) handoff-views
+
+# RELEASE 1.2: POWER AND AREA RECOVERY
+# The pass runs on release 1.1's final database in a build folder of its own, and the same eco, finish
+# and leakage stages follow. Its design is release 1.1's patched copy, and its database is proved equal
+# to that copy's RTL with release 1.1's synthesis as the hints.
+REC_BUILD ?= $(BUILD)_recovery
+REC_MAKE = $(MAKE) --no-print-directory BUILD=$(REC_BUILD) BASE_BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) \
+	ECO_FROM=recovery RTL='$(ECO_RTL)' TB=$(ECO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' \
+	SYNTH_STAGES=$(ECO_BUILD)/synth/stages
+
+.PHONY: power-recovery recovery-frozen
+power-recovery: eco-vtx-limit
+	$(REC_MAKE) leakage recovery-equivalence recovery-leakage
+
+# The figures of the pass's plan and record: a sign-off run's power by class and unit, read from its
+# table of instance power, and the hold buffers of a release's final database that no endpoint needs.
+CENSUS_BUILD ?= $(ECO_BUILD)
+CENSUS_RUN ?= $(SIGNOFF_OUT)/$(notdir $(CENSUS_BUILD))
+.PHONY: power-census hold-census
+power-census:
+	mkdir -p $(CENSUS_BUILD)/reports
+	python3 flow/power_census.py --instances $(CENSUS_RUN)/power/instances.tsv --report $(CENSUS_RUN)/report.json \
+		--netlist $(CENSUS_BUILD)/leakage/$(TOP).v --output $(CENSUS_BUILD)/reports/power_census.txt
+
+hold-census: private LIBERTY = $(ALL_VT_LIBERTY)
+hold-census:
+	BUILD=$(CENSUS_BUILD) BASE_BUILD=$(BUILD) $(LAYOUT) flow/hold_census.tcl > $(CENSUS_BUILD)/hold_census.log 2>&1 \
+		|| { tail -5 $(CENSUS_BUILD)/hold_census.log; exit 1; }
+	sed -n '/^HOLD BUFFERS THAT/,/^$$/p' $(CENSUS_BUILD)/reports/hold_census.txt
+
+# The exceptions of the pass's frozen check, written again from both layouts and held to the committed list.
+recovery-frozen: power-recovery
+	python3 flow/frozen_except.py --start $(ECO_BUILD)/leakage/$(TOP).def --final $(REC_BUILD)/leakage/$(TOP).def \
+		--output $(REC_BUILD)/frozen_except.toml --stage "the recovery pass" \
+		--removed-as "removed as hold buffers that no endpoint needs" --moved-as "resized and moved by legalization"
+	diff signoff/$(TOP)_recovery.frozen.toml $(REC_BUILD)/frozen_except.toml

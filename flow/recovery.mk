@@ -1,0 +1,65 @@
+# RELEASE 1.2: POWER AND AREA RECOVERY
+# The pass runs on release 1.1's final database after its leakage pass, with no new synthesis and no new
+# placement. These rules run in a make whose BUILD is the pass's own folder and whose BASE_BUILD is
+# release 1.1's, with SYNTH_STAGES pointing at release 1.1's synthesis.
+RECOVERY_FROM := $(BASE_BUILD)/leakage.odb $(BASE_BUILD)/scan_chains.txt
+
+# SWAPS, HOLD BUFFERS AND THE RESET INVERTER
+# The start database holds cells of every Vt, so every Vt is read. The chains keep their order.
+$(eval $(call inputs,recovery,flow/recovery.tcl $(SETTINGS) $(TIMED) $(RECOVERY_FROM),$(BASE_BUILD)/leakage.odb))
+$(BUILD)/recovery.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/recovery.odb: private PIN = taskset -c $(ROUTE_CPUS)
+$(BUILD)/recovery.odb: private LIBERTY = $(ALL_VT_LIBERTY)
+$(BUILD)/recovery.odb: private EQUIVALENCE_REFERENCE = $(BASE_BUILD)/synth/$(TOP).v
+$(BUILD)/recovery.odb: $(BUILD)/recovery.inputs
+	mkdir -p $(BUILD)/reports
+	cp $(BASE_BUILD)/scan_chains.txt $(BUILD)/scan_chains.txt
+	START_DATABASE=$(BASE_BUILD)/leakage.odb LIBERTY='$(ALL_VT_LIBERTY)' $(LAYOUT) flow/recovery.tcl > $(BUILD)/recovery.log 2>&1 \
+		|| { tail -20 $(BUILD)/recovery.log; exit 1; }
+	cat $(BUILD)/reports/recovery.txt
+	$(call equivalence_check,$(BUILD)/equivalence_recovery,$@)
+
+.PHONY: recovery-stage recovery-equivalence recovery-leakage recovery-leakage-case
+recovery-stage: $(BUILD)/recovery.odb
+
+# STAGES AFTER THE PASS
+# The block's eco, finish and leakage stages run on this folder with ECO_FROM set to recovery. The timing
+# stage pads only the endpoints that miss hold, and repairs setup to the pass's floor, which the stage's
+# own margin of 5 ps would leave under the goal. The later -setup_margin is the one that counts.
+RECOVERY_SETUP_MARGIN := 10
+ifeq ($(ECO_FROM),recovery)
+$(BUILD)/eco.odb: private LIBERTY = $(ALL_VT_LIBERTY)
+$(BUILD)/eco.odb: private export REPAIR_OPTIONS = $(ECO_REPAIR_OPTIONS) -setup_margin $(RECOVERY_SETUP_MARGIN)
+endif
+
+# EQUIVALENCE
+# The database after the leakage pass against release 1.1's patched synthesis, which stands in for the
+# RTL as the reference.
+$(BUILD)/equivalence.txt: private LIBERTY = $(ALL_VT_LIBERTY)
+$(BUILD)/equivalence.txt: private EQUIVALENCE_REFERENCE = $(BASE_BUILD)/synth/$(TOP).v
+$(BUILD)/equivalence.txt: $(BUILD)/leakage.odb
+	$(call equivalence_check,$(BUILD)/equivalence,$(BUILD)/leakage.odb)
+	tail -1 $(BUILD)/equivalence/run.log > $@
+
+recovery-equivalence: $(BUILD)/equivalence.txt
+
+# LEAKAGE
+# TT leakage of the cells after the pass, against its bound and against release 1.1's figure less the
+# pass's share. The bad input that the check must refuse is a bound of 1 uW.
+RECOVERY_LEAKAGE_MAX_UW ?= 100
+RECOVERY_LEAKAGE_SHARE ?= 0.70
+define leakage_check
+	awk -v limit=$(1) -v share=$(RECOVERY_LEAKAGE_SHARE) \
+		'FNR == 1 { file++ } /^TT leakage, cells/ { value[file] = $$NF * 1e6 } \
+		END { if (!(1 in value) || !(2 in value)) { print "FAIL leakage: no TT leakage line in a report"; exit 1 } \
+			printf "leakage: TT cells %.1f uW after the pass, %.1f uW in the start, bound %.1f uW and %.0f%% of the start\n", \
+				value[2], value[1], limit, 100 * share; \
+			if (value[2] > limit || value[2] > share * value[1]) { print "FAIL leakage: over its bound"; exit 1 } }' \
+		$(BASE_BUILD)/reports/leakage.txt $(BUILD)/reports/leakage.txt
+endef
+
+recovery-leakage: $(BUILD)/leakage.odb
+	$(call leakage_check,$(RECOVERY_LEAKAGE_MAX_UW))
+
+recovery-leakage-case: $(BUILD)/leakage.odb
+	! $(call leakage_check,1)
