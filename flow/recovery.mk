@@ -24,12 +24,21 @@ recovery-stage: $(BUILD)/recovery.odb
 
 # STAGES AFTER THE PASS
 # The block's eco, finish and leakage stages run on this folder with ECO_FROM set to recovery. The timing
-# stage pads only the endpoints that miss hold, and repairs setup to the pass's floor, which the stage's
-# own margin of 5 ps would leave under the goal. The later -setup_margin is the one that counts.
-RECOVERY_SETUP_MARGIN := 10
+# stage pads only the endpoints that miss hold, and repairs setup to 13 ps, above the goal's 10 ps. With a
+# margin of 10 ps its repair reached 9.9 ps on its own wire estimate, the routed and extracted result read
+# 8.8 ps and sign-off 8.7 ps, so the margin carries the 1.3 ps that the estimate gave away and 2 ps more.
+# The later -setup_margin is the one that counts. The options stand in a file of their own, so that a
+# change to them redoes the stage.
+RECOVERY_SETUP_MARGIN := 13
+RECOVERY_REPAIR_OPTIONS := $(ECO_REPAIR_OPTIONS) -setup_margin $(RECOVERY_SETUP_MARGIN)
 ifeq ($(ECO_FROM),recovery)
+$(BUILD)/repair_options.inputs: FORCE | $(BUILD)
+	@echo '$(RECOVERY_REPAIR_OPTIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(BUILD)/eco.odb: private LIBERTY = $(ALL_VT_LIBERTY)
-$(BUILD)/eco.odb: private export REPAIR_OPTIONS = $(ECO_REPAIR_OPTIONS) -setup_margin $(RECOVERY_SETUP_MARGIN)
+$(BUILD)/eco.odb: private export REPAIR_OPTIONS = $(RECOVERY_REPAIR_OPTIONS)
+$(BUILD)/eco.odb: $(BUILD)/repair_options.inputs
 endif
 
 # EQUIVALENCE
