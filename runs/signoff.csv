@@ -14,6 +14,21 @@ dvf_top,setup_slack_ns,0.021456
 dvf_top,synth_cells,55500
 dvf_top,timed_endpoints,75545
 dvf_top,wire_length_um,296150
+dvf_top_recovery,bench_cycles,3191
+dvf_top_recovery,bench_event_cycles,373
+dvf_top_recovery,bench_vertex_latency_cycles,431
+dvf_top_recovery,cell_area_um2,9781.88
+dvf_top_recovery,core_area_um2,20869.2
+dvf_top_recovery,die_area_um2,22172.8
+dvf_top_recovery,excepted_endpoints,0
+dvf_top_recovery,exceptions,6
+dvf_top_recovery,hold_slack_ns,0.008862
+dvf_top_recovery,period_ns,0.924
+dvf_top_recovery,power_mw,53.3408
+dvf_top_recovery,setup_slack_ns,0.017301
+dvf_top_recovery,synth_cells,56127
+dvf_top_recovery,timed_endpoints,75671
+dvf_top_recovery,wire_length_um,297362
 dvf_top_vtx_limit,bench_cycles,3191
 dvf_top_vtx_limit,bench_event_cycles,373
 dvf_top_vtx_limit,bench_vertex_latency_cycles,431
