@@ -132,7 +132,49 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 62,222 placed
      - 22,172.8 um^2 die
 
+   * - `power_recovery.rst`_, release 1.2 recovery, before the reset loads were buffered
+     - working tree before 8f52dc7
+     - whole sign-off, SIGNOFF PASS with the goals met, but the slow view kept 1.1's port arcs
+     - +10.6
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 2,824 hold buffers removed
+     - 9,781.0 um^2 of cells, 53.29 mW (est.)
+   * - `power_recovery.rst`_, release 1.2 recovery, first recording run
+     - 8f52dc7
+     - whole sign-off with --record, SIGNOFF FAIL: goals (setup 8.7 ps, goal 10 ps)
+     - +8.7
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 2,827 hold buffers removed
+     - 9,781.2 um^2 of cells, 53.27 mW (est.)
+   * - `power_recovery.rst`_, release 1.2 recovery, timing stage at 13 ps
+     - 0d83a3d
+     - whole sign-off with --record, SIGNOFF PASS, every goal met, own checks passed
+     - +17.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 59,407 standard cells
+     - 9,781.9 um^2 of cells, 53.34 mW (est.)
+   * - `power_recovery.rst`_, release 1.2
+     - b087d37
+     - whole sign-off with the release bars in a fresh checkout, SIGNOFF PASS
+     - +17.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 59,407 standard cells
+     - 9,781.9 um^2 of cells, 53.34 mW (est.)
+
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
+.. _power_recovery.rst: power_recovery.rst
 .. _lane_count.rst: lane_count.rst
 .. _signoff_pass.rst: signoff_pass.rst
 .. _first_full_pass.rst: first_full_pass.rst
