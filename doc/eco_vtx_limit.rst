@@ -134,7 +134,7 @@ cells_moved                   10        start cells that a resize in the timing 
                                         site; every start cell is otherwise locked; goal at most 20
 cells_removed                 30        the old cones of the changed compare points
 RVT share                     35.8%     release 1.0's 36.0% with 400 cells more, before the leakage pass
-Chain lengths                 1,744 and 231 cycles become at most 1,757 and 239
+Chain lengths                 1,757     the chains of 1,744 and 231 cycles become at most 1,757 and 239
 ============================  ========  ===============================================================
 
 Sign-off

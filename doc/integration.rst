@@ -142,3 +142,38 @@ through the configuration reset is slower because the ECO joined nine new loads 
 the inverted reset (``_065537_``, fanout 5 to 14, slew 96 to 197 ps at SS). The timing stage left it,
 since those paths have slack.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 after the power and area recovery pass (doc/power_recovery.rst and
+runs/power_recovery.rst). Cells changed their threshold voltage or drive in place, 2,827 hold buffers
+went, and the configuration reset got a larger inverter and one new buffer. Outline, pins, supply straps,
+scan chains, clock trees and the placement of every other cell are release 1.1's, as the pass's frozen
+check shows, so a test program for release 1.1 serves release 1.2 unchanged. ``make handoff`` writes its
+views into build/dvf_top_recovery/handoff/. Unless a line names another run, the figures below come from
+the release run of the recovery's configuration at commit b087d37 (runs/power_recovery.rst), whose
+recording run gave the same.
+
+===============================  =========================================================
+Item                             Release 1.2
+===============================  =========================================================
+Chains on core_clk               as release 1.1: chains 0 to 4 and 6 hold 1,744 flops, chain 5
+                                 holds 1,757
+Chain on cfg_clk                 chain 7 holds 239 flops
+core_clk insertion, SS/TT/FF     222.6 / 162.6 / 128.7 ps
+cfg_clk insertion, SS/TT/FF      228.0 / 169.5 / 136.3 ps
+Registers on the port paths      within 8.4 ps of their clock's mean at SS
+Static drop, VDD / VSS           1.24% / 0.82% (estimates), so the chip's share of 1.75% / 2.15%
+                                 still holds
+Power on the workload, TT        53.34 mW (estimate, 8 mW of it the SRAMs at 2 mW each)
+Standard cells                   59,407 without fill, taps and decaps (Vt check)
+===============================  =========================================================
+
+The slow view of release 1.2 meets the port budgets (``make handoff`` at commit 0d83a3d). The track
+input's setup needs at most 265.1 ps of its 296 ps, trk_ready 156.6 ps, the vertex outputs 278.6 ps of
+481, the AXI inputs 549.5 ps of 990 and the AXI outputs 460.0 ps of 990. The configuration reset
+inverter now drives its 14 loads at 77 ps of slew instead of 199 ps, and four loads of the registered
+core reset moved behind a buffer, so trk_ready and the vertex outputs are back at or under release 1.0's
+157.5 and 286.3 ps. The AXI outputs are 70 ps faster than release 1.1's and 18 ps slower than release
+1.0's. The recovery stage left the cells of the data and reset port paths at their threshold voltage.

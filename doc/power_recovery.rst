@@ -85,18 +85,18 @@ Hold buffers
 scenes (func, shift and capture at SS and FF) the worst hold path through each chain, and finds how many
 of each chain's buffers could go with every load at 10 ps or more in every scene.
 
-========================================  =======  =========
-Hold buffers                              Buffers  Removable
-========================================  =======  =========
-Placement repair                          2        0
-Clock tree stage                          2,408    1,180
-Global route                              1,153    1,028
-ECO stage on extracted wires, release 1.0 1,026    978
-Total, in 3,673 chains                    4,589    3,186
-Into register SI pins                     2,849    2,045
-Into register D pins                      1,020    738
-Into SRAM inputs                          250      118
-========================================  =======  =========
+==========================================  =======  =========
+Hold buffers                                Buffers  Removable
+==========================================  =======  =========
+Placement repair                            2        0
+Clock tree stage                            2,408    1,180
+Global route                                1,153    1,028
+ECO stage on extracted wires, release 1.0   1,026    978
+Total, in 3,673 chains                      4,589    3,186
+Into register SI pins                       2,849    2,045
+Into register D pins                        1,020    738
+Into SRAM inputs                            250      118
+==========================================  =======  =========
 
 Most chains are one buffer long (3,020 chains), and 2,488 chains can go whole. With every removable
 buffer gone, the tightest load in the census keeps 10.0 ps at FF and 20.8 ps at SS in every mode. The
@@ -153,7 +153,8 @@ The recovery stage
 1. The database is timed on extracted wires in func, shift and capture at SS and FF.
 2. The configuration reset inverter takes the smallest size of its threshold voltage whose output slew at
    SS is under 100 ps. This comes first, because its faster edge takes hold slack from the paths of its 14
-   loads, on which the later steps decide.
+   loads, on which the later steps decide. Since a sign-off of the first layouts, the loads that the vertex limit's patch
+   joined to the registered core reset's own output also go behind a buffer (runs/power_recovery.rst).
 3. Threshold swaps. SLVT registers go to LVT, then SLVT logic to LVT, then LVT logic and registers to RVT,
    each in batches of at most 2,000 cells with the most slack first, at falling thresholds of 200 down to
    15 ps. After each batch the endpoints under the floors give back half of the swapped cells on their
@@ -174,7 +175,7 @@ The recovery stage
 5. Every unchanged cell is locked and the resized ones are legalized. The nets whose pins changed, and the
    nets of the resized cells, lose their wires and are routed again, globally and then in detail.
 6. The block's ECO stage then repairs what misses on extracted wires, with a setup margin of 10 ps for this
-   pass instead of the usual 5 ps, padding only endpoints that miss hold. Its repair may take SLVT cells
+   pass instead of the usual 5 ps (13 ps since the first recording run, runs/power_recovery.rst), padding only endpoints that miss hold. Its repair may take SLVT cells
    while their share stays a point under the limit, and the stage's report gives the cells that it adds or
    resizes. Fill, the leakage pass (which finds RVT already above its target and swaps nothing), GDS,
    netlist and hand-off views follow as for release 1.1.
@@ -193,18 +194,18 @@ hold buffers and any cell that legalization moves are listed by name in a file t
 layouts. netlist is left out, because removed buffers and resized cells change the netlist, and
 base_layers, because the swapped cells and the fill around them change the base layers.
 
-=====================  ========  =======================================================
-Goal                   Bound     Basis
-=====================  ========  =======================================================
-power_mw               <= 53.4   3% below release 1.1's 55.03 mW
-cell_area_um2          <= 10,001 no growth over release 1.1's 10,001.4 um^2
-setup_slack_ns         >= 0.010  slack above the specification's margins is what we spend
+=====================  =========  =======================================================
+Goal                   Bound      Basis
+=====================  =========  =======================================================
+power_mw               <= 53.4    3% below release 1.1's 55.03 mW
+cell_area_um2          <= 10,001  no growth over release 1.1's 10,001.4 um^2
+setup_slack_ns         >= 0.010   slack above the specification's margins is what we spend
 hold_slack_ns          >= 0.008
-cells_removed          <= 3,186  the census's removable hold buffers
-cells_moved            <= 20     start cells that a resize pushes off their site
-cells_added            <= 500    padding of endpoints that the removal leaves under the margin,
-                                 about ten buffers for each of 50 endpoints
-=====================  ========  =======================================================
+cells_removed          <= 3,186   the census's removable hold buffers
+cells_moved            <= 20      start cells that a resize pushes off their site
+cells_added            <= 500     padding of endpoints that the removal leaves under the margin,
+                                  about ten buffers for each of 50 endpoints
+=====================  =========  =======================================================
 
 Two more figures come from the project's own checks: TT leakage of the cells at most 100 uW (30% below
 release 1.1's 143.0 uW) from the leakage report, and the Vt mix within the specification's shares (SLVT at
