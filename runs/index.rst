@@ -172,6 +172,16 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 0 (stock rules aside)
      - 59,407 standard cells
      - 9,781.9 um^2 of cells, 53.34 mW (est.)
+   * - `power_recovery.rst`_, make signoff in a fresh checkout
+     - b087d37
+     - all three releases rebuilt and signed off, SIGNOFF PASS three times, own checks passed
+     - +21.5, +21.5, +17.3
+     - 0
+     - +9.6, +9.6, +8.9 (FF)
+     - 0
+     - 0 (stock rules aside)
+     - 62,113, 62,222, 59,407 standard cells
+     - 22,172.8 um^2 die
 
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst

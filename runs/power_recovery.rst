@@ -187,6 +187,14 @@ Release run
 open: SIGNOFF PASS, 30 checks passed, the record check among them with all 17 recorded figures equal.
 Its figures are those of the recording run above.
 
+``make signoff`` in the same checkout then ran the whole sign-off of all three releases and the own
+checks on each, and every status file read 0::
+
+    SIGNOFF PASS dvf_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dvf_top_vtx_limit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dvf_top_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    frozen_except: 0 new flops, 2827 removed, 4 moved
+
 Hand-off views
 --------------
 
