@@ -16,10 +16,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top dvf_top {*}$sources
+read_rtl -top $::env(TOP) {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage
-write_netlist $out/dvf_top.v
+write_netlist $out/$::env(TOP).v

@@ -43,7 +43,7 @@ define equivalence_check
 	$(REFERENCE) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(EQUIVALENCE_REFERENCE) > $(1)/reference.log 2>&1
 	cp -r $(SYNTH_STAGES) $(1)/in/stages
 	EQ_DATABASE=$(2) EQ_NETLIST=$(1)/in/net.v $(LAYOUT) tools/eqcheck_netlist.tcl > $(1)/netlist.log 2>&1
-	sed 's#@LIBERTY@#$(foreach file,$(LIBERTY),'$(file)',)#; s#,\]#]#; s#@THREADS@#$(THREADS)#' tools/eqcheck.yaml > $(1)/job.yaml
+	sed 's#@LIBERTY@#$(foreach file,$(LIBERTY),'$(file)',)#; s#,\]#]#; s#@THREADS@#$(THREADS)#; s#@TOP@#$(TOP)#g' tools/eqcheck.yaml > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	tail -1 $(1)/run.log
 endef
