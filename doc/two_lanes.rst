@@ -1,0 +1,209 @@
+Release 2.0: two lanes
+======================
+
+Release 2.0 is a derivative of the slice for the busier phi sectors. It carries the two intersection lanes
+that the specification plans, so its event limit is 36 tracks, where releases 1.0 to 1.2 carry one lane and
+take 26. It keeps release 1.1's function (the vertex record limit, VTX_LIMIT) and every port, clock, mode,
+port budget and target of release 1.x. It is a new implementation from synthesis to GDS, on an outline of
+its own, under the top module ``dvf_top_two_lanes``, so that its GDS, LEF, Liberty and netlist never clash
+with the one-lane ``dvf_top`` in a chip that holds both. Its build folder is build/dvf_top_two_lanes and its
+configuration signoff/dvf_top_two_lanes.toml.
+
+This note is the derivative's plan, written before its first layout run. The work has two parts. The first
+ends with the first full pass to GDS and the derivative's RTL freeze, when the outline joins its limits.
+The second closes the layout to SIGNOFF PASS and delivers the hand-off views and the release.
+
+Sources and builds
+------------------
+
+The derivative differs from release 1.1 in a few RTL files, the bench, the case generator and the flow
+settings. We keep these changes as one patch, eco/two_lanes.patch, which make applies to a copy of the
+sources on top of release 1.1's patch, as release 1.1 does with its own. We chose the patch over new files
+and a design configuration of the derivative's own for three reasons:
+
+- The patch holds only what differs, so a reader sees the derivative's changes in one place, and a fix to
+  a shared unit reaches both releases without a second copy.
+- No build of releases 1.0 to 1.2 reads the copy, so their sources, benches and locked cases stay as they
+  are.
+- Release 1.1's copy and relocation rules already serve it.
+
+The copy's own case generator writes the bench's cases again at two lanes when the copy is made, so the
+derivative's cases are never committed beside the locked ones.
+
+The layout runs through the same stage scripts as release 1.0. Three changes to them were needed, and each
+keeps release 1.x's behaviour: the top module's name comes from the build, settings.tcl reads a settings
+file of the build's own last (flow/two_lanes.tcl, empty for release 1.x), and the stages take the build's
+repair options. The derivative's settings file and repair options are inputs of its own stages only. We
+show that release 1.x is untouched by rebuilding releases 1.0, 1.1 and 1.2 in a fresh checkout and
+comparing the SHA-256 of their final DEFs with their release builds, whenever a file that their builds read
+has changed.
+
+Event limit, throughput and latency
+-----------------------------------
+
+At two lanes the event limit is 36 tracks and a full event's pair stream lasts S(36, 2) = 342 cycles, 9
+fewer than at one lane. Events at the limit offered back to back are taken at one every S + 22 = 364 cycles
+against the 486-cycle slot.
+
+==================================================  ==========  ===========  ===========
+Step, for the event's last track                    Budget      1.x (L = 1)  2.0 (L = 2)
+==================================================  ==========  ===========  ===========
+Conditioner, acceptance to buffer write             at most 14  12           12
+Bank swap and stream start                          1           4            4
+Pair stream, first to last read, S - 1              S - 1       350          341
+Lane, buffer read to scored candidate               at most 56  39           39
+Merge of the last candidate (to the first record)   6 + 9       4            4 + m
+Emission of the remaining records (16 in all)       16          15           15
+Total, against 450                                  at most 443 424          415 + m
+==================================================  ==========  ===========  ===========
+
+The merge row's budget is 6 cycles at one lane. The 9 cycles that the stream gives back at two lanes are
+the only room that the merge unit may take, so the cycles m that it adds must stay at or below 9. Every added cycle also lengthens the 22-cycle gap between streams,
+because that gap lets the previous event's last candidate be merged and its records leave before the next
+event's first candidate arrives. The back-to-back period is then 364 + m cycles.
+
+The arrival condition stays the specification's window: every event's last track falls within the same
+121 cycles of its 486-cycle slot, so consecutive last tracks are at least 366 cycles apart. An event waits
+max(0, 364 + m - 366) cycles, which is none for m up to 2. The latency run at two lanes runs an event at
+the end of its slot and the next at the start of its slot, and measures the largest latency. A gap of 347
+cycles between last tracks, which a rule stated as a gap would allow, would let each event wait 17 cycles
+more than the one before.
+
+Merge table at two lanes
+------------------------
+
+The trial at two lanes (runs/lane_count.rst) gave a merge unit whose best path was 937 ps in LVT. The
+compare stage is already registered, so that path is the table's update loop: the stored scores, the
+pairwise score order, the rank of the lowest entries, the eviction by lane 0, the choice for lane 1 and the
+new scores, all in one cycle.
+
+An update cannot be delayed by a cycle, because the fold order would break. Take a full table in which a
+candidate at cycle t folds into the lowest entry and lifts its score. A candidate at t + 1 that meets no
+entry must then replace the entry that is now the lowest. If the lift landed a cycle late, the second
+candidate would replace the lifted entry instead, and the RTL would lose a vertex that the model keeps.
+
+We shorten the loop without changing the order. The order of the stored scores is held as state, and only
+the entries that change in a cycle update it, from compares of their possible new scores against the
+other entries, which are prepared from registers ahead of the decisions. The stage adds no cycle (m = 0)
+if the unit meets the period with it, and at most two cycles otherwise, which keeps every event from
+waiting. The bar is the merge unit synthesized alone at two lanes with LVT cells only, meeting 924 ps with
+28 ps of uncertainty at the slow corner, before the derivative's RTL freeze.
+
+The merge unit's bench at two lanes gets the full-table case above, in variants: the lift by lane 0 and by
+lane 1, the new candidate in either lane, in the same cycle and the next, and ties at the lowest scores.
+The top bench's random runs at two lanes cover the order in traffic.
+
+Broadcast partner word
+----------------------
+
+The pair generator keeps one registered copy of the 98-bit partner word for each lane, and synthesis keeps
+the copies apart. Each copy is placed at the west end of its lane's stripe and drives only that lane's
+first stage, so its fanout is one lane's, as at release 1.x. The copies are loaded from the read-data
+registers of the SRAM wrappers. With lane 0 north and lane 1 south, the longest of these paths runs from
+bank B to lane 0's copy, about half the die's height (75 um). At the slow corner a buffered wire of that
+length takes about 40 ps, far inside a path that holds only a bank multiplexer.
+
+SLVT budget by unit
+-------------------
+
+SLVT stays at most 25% of cells through closure. At one lane, placement reached 22.1% and routing 20.1%.
+The trial at two lanes reached 29% after repair at placement. The trial's record does not name the paths
+that took the SLVT, so the first placement of the derivative names them, by unit, in
+runs/two_lanes_trial.rst, and each unit over its share is shortened in the RTL before the freeze.
+
+===============================  ===========  =====================================================
+Unit                             SLVT share   Known paths and their remedy
+===============================  ===========  =====================================================
+Lanes, each                      22%          divider and root stages; a stage over its share is
+                                              split in the RTL
+Merge and sort                   15%          update loop, shortened as above to meet 924 ps in LVT
+Conditioner                      22%          reciprocal stages, as at release 1.x
+Pair generator, control, AXI     10%          none known
+Block at placement               23%          repair stops taking SLVT 1% under the limit
+===============================  ===========  =====================================================
+
+Placed timing is judged at SS in func mode, with scan flops, clock gates, 5% OCV and 28 ps of uncertainty.
+It must come within about 5% of the period (46 ps) with SLVT at most 25% before routing is started. Long
+paths are fixed in the RTL while that is cheap.
+
+Outline and floorplan
+---------------------
+
+The outline follows release 1.x's rule. The die is 1.6 times as wide as it is tall, with 52% utilization
+at the start of placement, counting the scan netlist's cells, taps and the macros over the core, 2 um
+halos, and rows on the SRAMs' M4 pin grid. The floorplan script derives it from the derivative's scan
+netlist. At release 1.0 the scan netlist averaged 0.169 um^2 a cell, so the trial's 96,090 cells come to
+about 16,200 um^2, and with the 1,472 um^2 of macros the core is about 34,000 um^2: a die of about
+240 x 150 um. The exact figures come from the first run and are frozen with the RTL.
+
+The data flow runs west to east as at release 1.x:
+
+- West band: the track pins at mid-height, the input capture flops and the conditioner, 12% of the core's
+  width.
+- Buffer field: bank A against the north edge and bank B against the south edge, mirrored, facing their
+  pins west, with the pair generator between them.
+- Lane field: one horizontal stripe for each lane, lane 0 in the north half and lane 1 in the south half.
+  During global placement each lane's broadcast copy is held at the west end of its stripe, at the
+  stripe's mid-height, so that the lane gathers behind it. The copies are then released for repair.
+- East band: the merge unit beside the vertex pins.
+- North band: the AXI slave and the registers beside the AXI pins.
+
+The pins keep their sides and their order, spread over the new edge lengths. At about 96,000 cells the
+lanes take about 70% of the cells, the merge unit about 20% and the rest 10%, so the lane field takes most
+of the core's width between the buffer field and the east band.
+
+Power grid
+----------
+
+The grid is release 1.x's: M1 and M2 rails, straps on M5 to M7, macro straps over the SRAMs' M4 supply
+pins, and M8 and M9 straps at the chip grid's 20 um pitch, which are the block's supply pins. The block is
+fed over those straps along their length, so its static drop follows the power density, not the die's
+size. Release 1.1 drew 55 mW on 22,173 um^2. From its power by unit, a second lane adds about 29 mW and
+the wider merge unit about 2 mW, about 86 mW in all on about 36,000 um^2, nearly the same density. We
+therefore expect about release 1.0's drop, 1.25% on VDD and 0.85% on VSS, against 3% per rail, with each
+macro at 2 mW (an estimate).
+
+What releases 1.0 to 1.2 taught
+-------------------------------
+
+These are in the derivative's flow from its first run, as settings and options of its own build:
+
+- Hold repair mends only the endpoints under the margin. The stock repair also pads endpoints that meet
+  hold narrowly, which left 2,827 of release 1.1's 4,589 hold buffers without a path that needed them.
+  The clock-tree, global-route and ECO stages take the option that stops this.
+- Reset fanout is buffered by unit. The core reset is registered once on entry for each unit, so that each
+  copy is placed within its unit and drives only that unit's flops and its own port gate. The copies are
+  equal registers in the same cycle, so every unit still leaves reset on the same edge.
+- The leakage pass swaps cells by slack to RVT until RVT is at least 35% of cells, with the recovery's
+  steps from SLVT to LVT and from LVT to RVT and its downsizing by slack.
+- The margins are the recovery's: setup is repaired to 13 ps, so that routing leaves the 10 ps that the
+  sign-off needs, and hold to 10 ps, so that sign-off leaves 8.
+
+Verification
+------------
+
+The model and bench run at two lanes from the patched copy:
+
+- workload: event_cycles 364 + m at most 486, and event_tracks 36;
+- latency: at most 450 under the arrival window;
+- random, limits, both resets alone in mid-traffic with an access in the first cycle after each, AXI,
+  configuration change, short events, and the vertex limit's runs;
+- the merge unit's bench at two lanes with the full-table case;
+- mutants and coverage of the derivative's configuration, once its bench passes.
+
+A configuration reset at the edge at which a stream starts (the review's case E9) cannot be placed by the
+top bench, because the stream start is not seen at the ports. A bench of the control unit places the reset
+and a commit at every cycle around the stream start and checks the set that the event takes against the
+collision table of doc/interface.rst, on release 1.1's sources and on the derivative's.
+
+The derivative's own checks are release 1.x's: scan shift and capture through every chain, the four-state
+runs after each reset, the Vt mix, the clock report and the floorplan check. CI runs its lock, design and
+bench checks and its flow through placement with the floorplan and constraint checks and the early check.
+
+Freeze
+------
+
+After the first full pass the derivative's RTL is frozen, with the commit and the outline (die width and
+height, die area, core, rows and utilization at the start of placement) stated here and in the README. The
+die area then joins the derivative's limits as a goal. Later RTL changes need a reason from a report, a
+review or a failing test.
