@@ -183,8 +183,12 @@ the interface and the plan. Runs named ``test=...`` are runs of the patched top-
        stated outcome, so the model could not predict that event's limit.
      - low
      - The collision table gives it: the stream takes the set from before the reset.
-     - Not covered by the bench: the stream start cannot be seen at the ports, so no run places the
-       reset on that edge. test=vtx_limit_reset covers the reset alone in mid-traffic.
+     - make commit-edge, a testbench of the register and control units with the stream start driven
+       directly. A configuration reset, and a commit, is placed at every core_clk edge from four before
+       the stream start to four after it, for both tags, and the shadow that the event takes, the set
+       that the next stream takes and STATUS are checked. It runs on release 1.1's patched RTL at one lane
+       and on the two-lane derivative's RTL at two lanes, and make commit-edge-case shows it failing when
+       the shadow is loaded a cycle late. test=vtx_limit_reset covers the reset alone in mid-traffic.
    * - E10
      - Several faults pass the planned tests: the counter loaded from the wrong tag, a last record off by
        one at limit + 1 vertices, the overflow flag left on the natural last entry, an empty event at a

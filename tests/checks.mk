@@ -21,7 +21,7 @@ VT_RVT_MIN := 35
 VT_STAGE ?= closure
 
 .PHONY: checks scan-sim xcheck xcheck-rtl xcheck-netlist xcheck-bench vt-mix check-cases scan-sim-case xcheck-case \
-	xcheck-bench-case vt-mix-case
+	xcheck-bench-case vt-mix-case commit-edge commit-edge-case
 
 checks: scan-sim xcheck vt-mix
 
@@ -92,6 +92,39 @@ $(XCHECK_BENCH_RUNS): xcheck-bench-%:
 	cp $(TB)/dvf_tb_*.svh $(XCHECK_RUN)/bench/$*/
 	$(call bench_run,$(XCHECK_RUN)/bench/$*,dvf_tb,$(RTL) $(TB)/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
 		$(TB)/dvf_tb.sv +test=$*,BENCH,BENCH|CHECKED)
+
+# COMMIT AND RESET AT A STREAM START
+# The units that hold the committed set and the shadows run alone, because the stream start is not seen
+# at the ports. The bench needs release 1.1's register map, so the default sources are the patched copy
+# (make eco-src). Only the register unit takes NUM_LANES, and the units are not told the lane count of
+# their top, so the run stops when COMMIT_EDGE_LANES differs from the top's default in the same folder.
+COMMIT_EDGE_RTL ?= $(BUILD)_vtx_limit/src/rtl
+COMMIT_EDGE_LANES ?= 1
+COMMIT_EDGE_RUN ?= $(CHECKS)/commit_edge_$(COMMIT_EDGE_LANES)
+COMMIT_EDGE_UNITS := dvf_pkg.sv dvf_axil_regs.sv dvf_control.sv
+
+commit-edge:
+	rm -rf $(COMMIT_EDGE_RUN)
+	mkdir -p $(COMMIT_EDGE_RUN)
+	top_lanes=$$(sed -n 's/^ *parameter int NUM_LANES = \([0-9]*\).*/\1/p' $(COMMIT_EDGE_RTL)/dvf_top*.sv); \
+	[ "$$top_lanes" = "$(COMMIT_EDGE_LANES)" ] || \
+		{ echo "commit-edge: the top in $(COMMIT_EDGE_RTL) has NUM_LANES '$$top_lanes', not $(COMMIT_EDGE_LANES)"; exit 1; }
+	$(call bench_run,$(COMMIT_EDGE_RUN),dvf_commit_edge_tb,$(addprefix $(COMMIT_EDGE_RTL)/,$(COMMIT_EDGE_UNITS)) \
+		$(TB)/dvf_commit_edge_tb.sv -G NUM_LANES=$(COMMIT_EDGE_LANES),BENCH,BENCH|CHECKED)
+
+# The bad input is the control unit with both shadows loaded a cycle after the stream start. The bench
+# must then fail at offset 0 of both rows and nowhere else.
+commit-edge-case:
+	rm -rf $(CHECKS)/late_shadow
+	mkdir -p $(CHECKS)/late_shadow
+	cp $(COMMIT_EDGE_RTL)/dvf_*.sv $(CHECKS)/late_shadow/
+	sed -i 's/if (stream_start & \(~*\)stream_tag)/if (square_load_q \& \1square_tag_q)/' $(CHECKS)/late_shadow/dvf_control.sv
+	! cmp -s $(COMMIT_EDGE_RTL)/dvf_control.sv $(CHECKS)/late_shadow/dvf_control.sv
+	! $(MAKE) --no-print-directory commit-edge COMMIT_EDGE_RTL=$(CHECKS)/late_shadow COMMIT_EDGE_RUN=$(CHECKS)/commit_edge_case
+	grep -q '^BENCH FAIL: commit at offset +0, tag 0, shadow0 holds none of the sets' $(CHECKS)/commit_edge_case/run.log
+	grep -q '^BENCH FAIL: reset at offset +0, tag 1, shadow1 holds none of the sets' $(CHECKS)/commit_edge_case/run.log
+	[ $$(grep -c '^BENCH FAIL: .* offset' $(CHECKS)/commit_edge_case/run.log) -eq 4 ]
+	! grep '^BENCH FAIL: .* offset [-+][1-9]' $(CHECKS)/commit_edge_case/run.log
 
 # VT MIX
 vt-mix: $(VT_DESIGN)
