@@ -21,6 +21,10 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
 # release 1.1 change.
 ECO_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves
 
+# The two-lane derivative's stages from the clock tree on mend hold only at endpoints under the margin, and
+# may move cells for wire length, since its layout is new.
+TWO_LANES_REPAIR_OPTIONS := -hold_missed_only
+
 # SYNTHESIS
 # $(1) is the output folder. The summary lines of the run are printed.
 define synthesis
