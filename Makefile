@@ -9,7 +9,7 @@ include tests/checks.mk
 # SOURCES
 RTL ?= rtl/dvf_pkg.sv $(filter-out rtl/dvf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl flow/libraries.tcl
+SETTINGS := flow/settings.tcl flow/libraries.tcl $(BUILD_SETTINGS)
 
 # The first Liberty file sets the units (ps and fF). The SRAMs come last, because theirs are in ns and pF.
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -23,7 +23,7 @@ LIBERTY := $(foreach vt,LVT SLVT,\
 	$(LIB_DIR)/fakeram7_128x64.lib \
 	$(LIB_DIR)/fakeram7_256x34.lib
 
-export BUILD LIBERTY THREADS FLOW_HOME
+export TOP BUILD BUILD_SETTINGS LIBERTY THREADS FLOW_HOME
 
 .PHONY: all ci synth floorplan place cts route eco gds report final-report clock-report clock-report-case check ci-flow \
 	equivalence early picture floorplan-check-case signoff clean FORCE
@@ -246,6 +246,7 @@ layout-check: $(BUILD)/leakage.odb
 include flow/handoff.mk
 include flow/vtx_limit.mk
 include flow/recovery.mk
+include flow/two_lanes.mk
 
 # RELEASE 1.1: VERTEX RECORD LIMIT
 # The change is an ECO on release 1.0's routed database after the leakage pass. Its RTL, model, bench and

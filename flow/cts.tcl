@@ -63,7 +63,10 @@ set_mode [lindex $timing_modes 0]
 estimate_parasitics -placement
 ration_slvt
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+# A build can narrow the repair through REPAIR_OPTIONS, so that it leaves endpoints that already meet
+# the margins as they are.
+set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : {}}]
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 optimize_mirroring
 check_placement

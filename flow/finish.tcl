@@ -12,7 +12,7 @@ global_connect
 set final $::env(BUILD)/final
 file mkdir $final
 write_db $::env(BUILD)/finish.odb
-write_def $final/dvf_top.def
+write_def $final/$::env(TOP).def
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -21,4 +21,4 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical_only $final/dvf_top.v
+write_verilog -remove_cells $physical_only $final/$::env(TOP).v

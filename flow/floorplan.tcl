@@ -8,7 +8,7 @@ read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram7_256x34.lef
 source flow/libraries.tcl
 read_verilog $::env(NETLIST)
-link_design dvf_top
+link_design $::env(TOP)
 read_sdc constraints/func.sdc
 
 set db [ord::get_db]

@@ -20,7 +20,10 @@ report_scenes
 ration_slvt
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
+# A build can narrow the repair through REPAIR_OPTIONS, so that it leaves endpoints that already meet
+# the margins as they are.
+set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : {}}]
+repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

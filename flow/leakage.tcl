@@ -332,7 +332,7 @@ global_connect
 set leakage_dir $::env(BUILD)/leakage
 file mkdir $leakage_dir
 write_db $::env(BUILD)/leakage.odb
-write_def $leakage_dir/dvf_top.def
+write_def $leakage_dir/$::env(TOP).def
 set physical_only {}
 foreach lib [$db getLibs] {
     foreach master [$lib getMasters] {
@@ -341,5 +341,5 @@ foreach lib [$db getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical_only $leakage_dir/dvf_top.v
+write_verilog -remove_cells $physical_only $leakage_dir/$::env(TOP).v
 puts "leakage: PASS"

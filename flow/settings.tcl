@@ -47,3 +47,9 @@ set route_setup_margin 5              ;# ps kept in hand by repair on global rou
 
 # FINISH
 set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}  ;# one of each Vt, since fill takes the Vt of its neighbours
+
+# SETTINGS OF ANOTHER BUILD
+# A derivative names a file of its own, read last, which changes only what differs from the values above.
+if {[info exists ::env(BUILD_SETTINGS)]} {
+    source $::env(BUILD_SETTINGS)
+}

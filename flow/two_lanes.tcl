@@ -1,0 +1,6 @@
+# TIMING
+set setup_margin 13                   ;# ps, so that routing leaves the 10 ps that sign-off needs
+set route_setup_margin 13             ;# ps, on global routes and extracted wires alike
+
+# FLOORPLAN
+set east_band_share 0.17              ;# share of the core width east of the lane field, for the merge unit
