@@ -273,3 +273,119 @@ run, by a reviewer who had no part in it and was given the requirements, the pla
      - low
      - The flow's proof takes release 1.1's patched synthesis as its reference and runs before sign-off.
      - make power-recovery (recovery-equivalence); sign-off's equiv check.
+
+Release 2.0 two lanes
+---------------------
+
+The derivative's plan (doc/two_lanes.rst) was read before its first layout run. T1 to T5 were found in an
+earlier draft of the derivative's architecture, and its text already carries their fixes. R1 to R10 come
+from a reviewer who had no part in the plan and was given only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The arrival condition stated as a gap of 2S - 337 = 347 cycles between last tracks: at S + 22 = 364
+       each event waits 17 cycles more than the one before, and the fourth event's last record leaves 466
+       cycles after its last track.
+     - high
+     - The specification's window stands: every last track within the same 121 cycles of its 486-cycle
+       slot, so gaps of at least 366 cycles and no wait at two lanes.
+     - test=latency at two lanes, which fails unless the closest pair of last tracks is exactly 366
+       cycles apart. The same bench with last tracks 347 cycles apart reads 415, 432, 449, 466, 483
+       and 500 cycles.
+   * - T2
+     - The merge fix aimed at the compare stages, which are already registered. The 937 ps path is the
+       table's one-cycle update loop, and a late update breaks the fold order with a full table.
+     - high
+     - The loop is shortened without changing the order, and the merge unit synthesized alone at two
+       lanes meets 924 ps in LVT before the freeze.
+     - The merge unit's bench at two lanes with the full-table case, the top bench's random runs, and
+       the unit synthesis in LVT (make two-lanes-merge-synth).
+   * - T3
+     - A cells limit of 192,000 would let the size check pass at 288,000, three times the trial's
+       96,090.
+     - medium
+     - cells = 96,000, twice the specification's 48,000, a bar of 144,000.
+     - The size check of the derivative's sign-off.
+   * - T4
+     - The one-lane release hands off a 188 x 118 um macro dvf_top and the derivative a larger one of the
+       same name, so a chip holding both reads two different dvf_top abstracts.
+     - medium
+     - The derivative's top module and views are named dvf_top_two_lanes.
+     - The derivative's sign-off configuration and, in the release's second part, its hand-off views.
+   * - T5
+     - Flow lessons put into the shared clock-tree and global-route scripts rebuild release 1.0 with other
+       hold buffers and names, so the frozen lists of releases 1.1 and 1.2 fail.
+     - high
+     - The derivative's settings and repair options are inputs of its own build, empty by default, and
+       the shared scripts keep release 1.x's behaviour.
+     - The SHA-256 of releases 1.0, 1.1 and 1.2's final DEFs and netlists from a fresh build against
+       their release builds.
+   * - R1
+     - Adding pipeline cycles to the merge unit does not shorten a one-cycle loop: with the victim chosen
+       from the order before a lift, a candidate at t + 1 evicts the lifted entry, the case of T2.
+     - high
+     - The update stays a one-cycle loop and the unit adds no cycle (m = 0).
+     - The full-table case with the two candidates one cycle apart, in both lanes.
+   * - R2
+     - With a registered compare stage, a candidate in the window of a vertex created or moved in the
+       same or the previous cycle finds no match at two lanes.
+     - high
+     - The plan restates release 1.x's design: the compare stage tests against lower lanes of its cycle
+       and the candidates still in the update stage, and the update applies the previous changes first.
+     - The merge unit's cases of candidates that meet in one cycle and in consecutive cycles, at two
+       lanes.
+   * - R3
+     - A loop that just meets 924 ps with the uncertainty but without the 5% derate misses by 45 ps once
+       the derate is applied, so the merge unit would need SLVT at placement.
+     - medium
+     - The unit synthesis carries the block's derate on cells and wires.
+     - The unit synthesis in LVT with the block's uncertainty and derate.
+   * - R4
+     - Reset copies could add a cycle, sit behind a lane's clock gate, or toggle during scan shift.
+     - medium
+     - Each copy takes core_rst_n directly on the free-running core_clk in place of the single register,
+       and resets are synchronous, so shift does not reach them.
+     - The top bench's reset runs with an access in the first cycle after the reset, the four-state
+       runs, and the scan shift simulation.
+   * - R5
+     - Synthesis may merge the equal reset copies into one register.
+     - low
+     - Synthesis keeps equal registers apart.
+     - The first synthesis: six new registers (97,221 to 96,019 cells, 21,357 to 21,363 registers).
+   * - R6
+     - A fix to a shared unit would change the frozen releases, and a DEF alone does not cover the
+       netlist.
+     - low
+     - The derivative's RTL changes are in its patch alone, and the check hashes the final netlists too.
+     - The SHA-256 comparison of T5.
+   * - R7
+     - The bank swap row shows 4 cycles against a budget of 1.
+     - low
+     - The plan says that the conditioner and the lane give the cycles back, as at release 1.x.
+     - None: a statement of the budget.
+   * - R8
+     - The broadcast path from bank B to lane 0's copy is about 130 um, not 75.
+     - low
+     - The figure is corrected, about 70 ps at the slow corner.
+     - The placed timing of the copies' paths.
+   * - R9
+     - The SLVT aim of 23% and the repair's stop at 24% disagree, and the area estimate left out the
+       halos.
+     - low
+     - 23% is the aim and 24% the stop. The halos are not counted in the utilization, as at release 1.x.
+     - The SLVT share at placement; the floorplan check.
+   * - R10
+     - The requirements put the outline, not only its area, into the limits, and ask that the project's
+       own test inputs stand in tests/cases/.
+     - low
+     - The die area becomes a goal and the floorplan check holds the width and height. The generator
+       and its seeds are committed, and it writes the cases into the copy's tests/cases/.
+     - The floorplan check at the freeze; the copy rule of flow/two_lanes.mk.

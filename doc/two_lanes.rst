@@ -21,22 +21,25 @@ settings. We keep these changes as one patch, eco/two_lanes.patch, which make ap
 sources on top of release 1.1's patch, as release 1.1 does with its own. We chose the patch over new files
 and a design configuration of the derivative's own for three reasons:
 
-- The patch holds only what differs, so a reader sees the derivative's changes in one place, and a fix to
-  a shared unit reaches both releases without a second copy.
+- The patch holds only what differs, so a reader sees the derivative's changes in one place.
 - No build of releases 1.0 to 1.2 reads the copy, so their sources, benches and locked cases stay as they
   are.
 - Release 1.1's copy and relocation rules already serve it.
 
-The copy's own case generator writes the bench's cases again at two lanes when the copy is made, so the
-derivative's cases are never committed beside the locked ones.
+Every change that the derivative makes to a unit is in its patch. A change to a file outside the patch
+would be a change of release 1.x and would need 1.x's own change process.
+
+The copy's own case generator writes the bench's cases again at two lanes, into the copy's tests/cases/,
+when the copy is made. What is committed is the generator with its fixed seeds, so the derivative's cases
+never stand beside the locked ones of release 1.x.
 
 The layout runs through the same stage scripts as release 1.0. Three changes to them were needed, and each
 keeps release 1.x's behaviour: the top module's name comes from the build, settings.tcl reads a settings
 file of the build's own last (flow/two_lanes.tcl, empty for release 1.x), and the stages take the build's
 repair options. The derivative's settings file and repair options are inputs of its own stages only. We
 show that release 1.x is untouched by rebuilding releases 1.0, 1.1 and 1.2 in a fresh checkout and
-comparing the SHA-256 of their final DEFs with their release builds, whenever a file that their builds read
-has changed.
+comparing the SHA-256 of their final DEFs and netlists with their release builds, whenever a file that
+their builds read has changed. The hand-off views are written from those files by unchanged rules.
 
 Event limit, throughput and latency
 -----------------------------------
@@ -57,7 +60,8 @@ Emission of the remaining records (16 in all)       16          15           15
 Total, against 450                                  at most 443 424          415 + m
 ==================================================  ==========  ===========  ===========
 
-The merge row's budget is 6 cycles at one lane. The 9 cycles that the stream gives back at two lanes are
+The bank swap takes 4 cycles in the design against its row's 1, which the conditioner and the lane give
+back, as at release 1.x. The merge row's budget is 6 cycles at one lane. The 9 cycles that the stream gives back at two lanes are
 the only room that the merge unit may take, so the cycles m that it adds must stay at or below 9. Every added cycle also lengthens the 22-cycle gap between streams,
 because that gap lets the previous event's last candidate be merged and its records leave before the next
 event's first candidate arrives. The back-to-back period is then 364 + m cycles.
@@ -84,14 +88,24 @@ candidate would replace the lifted entry instead, and the RTL would lose a verte
 
 We shorten the loop without changing the order. The order of the stored scores is held as state, and only
 the entries that change in a cycle update it, from compares of their possible new scores against the
-other entries, which are prepared from registers ahead of the decisions. The stage adds no cycle (m = 0)
-if the unit meets the period with it, and at most two cycles otherwise, which keeps every event from
-waiting. The bar is the merge unit synthesized alone at two lanes with LVT cells only, meeting 924 ps with
-28 ps of uncertainty at the slow corner, before the derivative's RTL freeze.
+other entries, which are prepared from registers ahead of the decisions. The update stays a one-cycle
+loop, so the unit adds no cycle (m = 0). An added pipeline cycle would not help, because the decision at
+t + 1 must see the update of t, and forwarding that update puts the loop back.
+
+Matches are handled as at release 1.x. The compare stage tests each candidate against the table as
+stored, against the candidates of lower lanes in its own cycle, and against the candidates still in the
+update stage, and the update stage applies the table's changes of the cycle before, including a moved
+position, ahead of its own. So a candidate at t + 1 that falls in the window of a vertex created or moved
+at t folds into it, as in the model.
+
+The bar is the merge unit synthesized alone at two lanes with LVT cells only, meeting 924 ps at the slow
+corner with the block's 28 ps of uncertainty and its 5% derate on cells and wires, before the derivative's
+RTL freeze. The derate matters: a loop of 896 ps without it becomes 941 ps with it.
 
 The merge unit's bench at two lanes gets the full-table case above, in variants: the lift by lane 0 and by
 lane 1, the new candidate in either lane, in the same cycle and the next, and ties at the lowest scores.
-The top bench's random runs at two lanes cover the order in traffic.
+Its earlier cases of candidates that meet in one cycle and in consecutive cycles run at two lanes too. The
+top bench's random runs at two lanes cover the order in traffic.
 
 Broadcast partner word
 ----------------------
@@ -100,8 +114,9 @@ The pair generator keeps one registered copy of the 98-bit partner word for each
 the copies apart. Each copy is placed at the west end of its lane's stripe and drives only that lane's
 first stage, so its fanout is one lane's, as at release 1.x. The copies are loaded from the read-data
 registers of the SRAM wrappers. With lane 0 north and lane 1 south, the longest of these paths runs from
-bank B to lane 0's copy, about half the die's height (75 um). At the slow corner a buffered wire of that
-length takes about 40 ps, far inside a path that holds only a bank multiplexer.
+bank B's read-data register at the south edge, west of the macros, to lane 0's copy at the mid-height of
+the north half: about 40 um east and 90 to 100 um north, 130 um in all. At the slow corner a buffered
+wire of that length takes about 70 ps, far inside a path that holds only a bank multiplexer.
 
 SLVT budget by unit
 -------------------
@@ -119,7 +134,7 @@ Lanes, each                      22%          divider and root stages; a stage o
 Merge and sort                   15%          update loop, shortened as above to meet 924 ps in LVT
 Conditioner                      22%          reciprocal stages, as at release 1.x
 Pair generator, control, AXI     10%          none known
-Block at placement               23%          repair stops taking SLVT 1% under the limit
+Block at placement               23%          the aim; repair stops taking SLVT at 24%
 ===============================  ===========  =====================================================
 
 Placed timing is judged at SS in func mode, with scan flops, clock gates, 5% OCV and 28 ps of uncertainty.
@@ -130,8 +145,9 @@ Outline and floorplan
 ---------------------
 
 The outline follows release 1.x's rule. The die is 1.6 times as wide as it is tall, with 52% utilization
-at the start of placement, counting the scan netlist's cells, taps and the macros over the core, 2 um
-halos, and rows on the SRAMs' M4 pin grid. The floorplan script derives it from the derivative's scan
+at the start of placement, counting the scan netlist's cells, taps and the macros over the core, and rows
+on the SRAMs' M4 pin grid. The macros have 2 um halos, which the utilization does not count, as at
+release 1.x. The floorplan script derives it from the derivative's scan
 netlist. At release 1.0 the scan netlist averaged 0.169 um^2 a cell, so the trial's 96,090 cells come to
 about 16,200 um^2, and with the 1,472 um^2 of macros the core is about 34,000 um^2: a die of about
 240 x 150 um. The exact figures come from the first run and are frozen with the RTL.
@@ -172,8 +188,11 @@ These are in the derivative's flow from its first run, as settings and options o
   hold narrowly, which left 2,827 of release 1.1's 4,589 hold buffers without a path that needed them.
   The clock-tree, global-route and ECO stages take the option that stops this.
 - Reset fanout is buffered by unit. The core reset is registered once on entry for each unit, so that each
-  copy is placed within its unit and drives only that unit's flops and its own port gate. The copies are
-  equal registers in the same cycle, so every unit still leaves reset on the same edge.
+  copy is placed within its unit and drives only that unit's flops and its own port gate. Every copy
+  takes core_rst_n directly on the free-running core_clk, in place of the single register, so no cycle is
+  added, every unit leaves reset on the same edge as at release 1.x, and a lane's clock gate (open while
+  its reset is asserted) does not stand in front of its copy. Synthesis keeps equal registers apart, as it
+  does for the broadcast copies.
 - The leakage pass swaps cells by slack to RVT until RVT is at least 35% of cells, with the recovery's
   steps from SLVT to LVT and from LVT to RVT and its downsizing by slack.
 - The margins are the recovery's: setup is repaired to 13 ps, so that routing leaves the 10 ps that the
@@ -205,5 +224,6 @@ Freeze
 
 After the first full pass the derivative's RTL is frozen, with the commit and the outline (die width and
 height, die area, core, rows and utilization at the start of placement) stated here and in the README. The
-die area then joins the derivative's limits as a goal. Later RTL changes need a reason from a report, a
+die area then joins the derivative's limits as a goal, and the floorplan check holds the die's width and
+height. Later RTL changes need a reason from a report, a
 review or a failing test.
