@@ -8,6 +8,11 @@ read_liberty {*}$::env(LIBERTY)
 # RVT is kept for the leakage pass after closure, and the RTL's clock gate cell is the only one used.
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 unset_dont_use ICGx1_ASAP7_75t_R
+# A build may bar further cells through SYNTH_DONT_USE, for example every SLVT cell, so that repair in
+# layout decides where SLVT goes.
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # REGISTERS

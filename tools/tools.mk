@@ -33,6 +33,19 @@ define synthesis
 	grep -E '^(cells|registers|area|worst slack)' $(1)/synth.log
 endef
 
+# UNIT SYNTHESIS
+# $(1) is the output folder, $(2) the unit's module, $(3) its parameters, $(4) its constraints and $(5) the
+# sources. Only LVT cells are used. The summary lines are printed, and the run fails on a negative worst
+# slack.
+UNIT_SYNTHESIS = $(PIN) gatesyn tools/unit_synth.tcl
+define unit_synthesis
+	mkdir -p $(1)
+	$(UNIT_SYNTHESIS) $(1) $(2) '$(3)' $(4) $(5) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(1)/synth.log
+	awk '/^worst slack/ { found = 1; if ($$3 < 0) bad = 1 } END { exit !found || bad }' $(1)/synth.log \
+		|| { echo "$(2): negative or missing worst slack"; exit 1; }
+endef
+
 # EQUIVALENCE CHECK
 # $(1) is the check's folder, $(2) the layout database. The checker refuses links and inputs in its
 # working folder, so it runs in the real folder with its inputs one level down. The scan outputs are
