@@ -359,7 +359,8 @@ from a reviewer who had no part in the plan and was given only the requirements 
      - Synthesis may merge the equal reset copies into one register.
      - low
      - Synthesis keeps equal registers apart.
-     - The first synthesis: six new registers (97,221 to 96,019 cells, 21,357 to 21,363 registers).
+     - The synthesis with the copies holds six more registers than the one without (21,363 against
+       21,357).
    * - R6
      - A fix to a shared unit would change the frozen releases, and a DEF alone does not cover the
        netlist.

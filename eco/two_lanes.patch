@@ -70,122 +70,6 @@ index e44e5f7..c2179bf 100644
      rng = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 1)
      worst, met = arithmetic_error(rng)
      if worst is None:
-diff --git a/rtl/dvf_lane.sv b/rtl/dvf_lane.sv
-index 88db0ed..a9aa5ff 100644
---- a/rtl/dvf_lane.sv
-+++ b/rtl/dvf_lane.sv
-@@ -21,15 +21,15 @@ module dvf_lane
-   localparam int MEETS_DONE = 3;                          // the circles meet
-   localparam int NORMALIZED = 4;                          // d2n, shifts and signs
-   localparam int SETUP_DONE = 6;                          // dividends and radicand
--  localparam int DIVIDE_STAGES = 10;                      // 20 quotient bits, 2 a stage
-+  localparam int DIVIDE_STAGES = 20;                      // 20 quotient bits, 1 a stage
-   localparam int ROOT_STAGES = 12;                        // 25 root bits, 3 then 2 a stage
--  localparam int EX_DONE = SETUP_DONE + DIVIDE_STAGES;    // 16
--  localparam int CENTRE_DONE = EX_DONE + 1;               // 17, mx * 8 + ex
-+  localparam int EX_DONE = SETUP_DONE + DIVIDE_STAGES;    // 26
-+  localparam int CENTRE_DONE = EX_DONE + 1;               // 27, mx * 8 + ex
-   localparam int ROOT_DONE = SETUP_DONE + ROOT_STAGES;    // 18
-   localparam int CHORD_DONE = ROOT_DONE + 2;              // 20, hx and hy dividends
--  localparam int HX_DONE = CHORD_DONE + DIVIDE_STAGES;    // 30
-+  localparam int HX_DONE = CHORD_DONE + DIVIDE_STAGES;    // 40
-   localparam int TAIL_STAGES = 7;
--  localparam int LAST = HX_DONE + TAIL_STAGES;            // 37, candidate register
-+  localparam int LAST = HX_DONE + TAIL_STAGES;            // 47, candidate register
- 
-   if (LAST != LANE_LATENCY) begin : g_latency_check
-     $error("dvf_lane: the stage map gives %0d cycles, LANE_LATENCY is %0d", LAST, LANE_LATENCY);
-@@ -127,7 +127,7 @@ module dvf_lane
-     .out_value ({own_z_tail, partner_z_tail, quality_sum_tail})
-   );
- 
--  // EX AND EY DIVIDERS, STAGES 7 TO 16
-+  // EX AND EY DIVIDERS, STAGES 7 TO 26
-   // Each dividend is 2 |ex numerator| = 16 |stn dx| and the quotient comes in
-   // half units for the rounding. |ex| stays near 8 t at most and |hx| near 16
-   // times the smaller radius, both below 2^18. A half-unit quotient therefore
-@@ -135,7 +135,6 @@ module dvf_lane
-   logic [22:0] d2n_6;
-   logic [19:0] ex_quotient;
-   logic [19:0] ey_quotient;
--  logic [22:0] d2n_ex_done;
- 
-   dvf_lane_delay #(
-     .WIDTH (23),
-@@ -150,7 +149,7 @@ module dvf_lane
-     .DIVISOR_WIDTH  (23),
-     .QUOTIENT_WIDTH (20),
-     .ZERO_BITS      (4),
--    .STEPS          (2)
-+    .STEPS          (1)
-   ) u_ex_divider (
-     .clk         (lane_clk),
-     .dividend_a  (ex_numerator_6),
-@@ -158,10 +157,10 @@ module dvf_lane
-     .divisor     (d2n_6),
-     .quotient_a  (ex_quotient),
-     .quotient_b  (ey_quotient),
--    .divisor_out (d2n_ex_done)
-+    .divisor_out ()
-   );
- 
--  // CENTRE TERMS, STAGE 17
-+  // CENTRE TERMS, STAGE 27
-   // mx * 8 + ex with ex = +-((q >> 1) + q[0]). The rounding rides on the
-   // carry input.
-   logic signed [16:0] mx_ex_done;
-@@ -269,17 +268,17 @@ module dvf_lane
-     hy_dividend_20 <= hy_scaled[42:0];
-   end
- 
--  // HX AND HY DIVIDERS, STAGES 21 TO 30
-+  // HX AND HY DIVIDERS, STAGES 21 TO 40
-   logic [22:0] d2n_chord;
-   logic [19:0] hx_quotient;
-   logic [19:0] hy_quotient;
- 
-   dvf_lane_delay #(
-     .WIDTH (23),
--    .DEPTH (CHORD_DONE - EX_DONE)
-+    .DEPTH (CHORD_DONE - SETUP_DONE)
-   ) u_d2n_chord_delay (
-     .clk       (lane_clk),
--    .in_value  (d2n_ex_done),
-+    .in_value  (d2n_6),
-     .out_value (d2n_chord)
-   );
- 
-@@ -287,7 +286,7 @@ module dvf_lane
-     .DIVISOR_WIDTH  (23),
-     .QUOTIENT_WIDTH (20),
-     .ZERO_BITS      (0),
--    .STEPS          (2)
-+    .STEPS          (1)
-   ) u_hx_divider (
-     .clk         (lane_clk),
-     .dividend_a  (hx_dividend_20),
-@@ -298,7 +297,7 @@ module dvf_lane
-     .divisor_out ()
-   );
- 
--  // TAIL, STAGES 31 TO 37
-+  // TAIL, STAGES 41 TO 47
-   logic signed [20:0] px_tail;
-   logic signed [20:0] py_tail;
-   logic               meets_tail;
-diff --git a/rtl/dvf_pkg.sv b/rtl/dvf_pkg.sv
-index 256d0be..0edc632 100644
---- a/rtl/dvf_pkg.sv
-+++ b/rtl/dvf_pkg.sv
-@@ -2,7 +2,7 @@
- package dvf_pkg;
- 
-   // LANE AND MERGE TIMING
--  localparam int LANE_LATENCY = 37;     // broadcast copy to candidate register
-+  localparam int LANE_LATENCY = 47;     // broadcast copy to candidate register
-   localparam int READ_TO_COPY = 2;      // macro read edge to broadcast copy
-   localparam int STREAM_GAP = 22;       // last read to next stream's first read
-   localparam int TABLE_SIZE = 16;
 diff --git a/rtl/dvf_top.sv b/rtl/dvf_top_two_lanes.sv
 similarity index 88%
 rename from rtl/dvf_top.sv

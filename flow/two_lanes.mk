@@ -12,7 +12,7 @@ TWO_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(TWO_BUILD) RTL='$
 	XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' BUILD_SETTINGS=flow/two_lanes.tcl
 
 .PHONY: two-lanes-src two-lanes-synth two-lanes-place two-lanes two-lanes-ci-flow two-lanes-early two-lanes-checks \
-	two-lanes-merge-synth
+	two-lanes-merge-synth two-lanes-merge-synth-case
 
 $(TWO_BUILD)/src.inputs: FORCE
 	@mkdir -p $(TWO_BUILD)
@@ -56,10 +56,21 @@ two-lanes-checks: two-lanes
 	$(TWO_MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(TWO_BUILD)/leakage/$(TWO_TOP).v VT_DESIGN=$(TWO_BUILD)/leakage.odb \
 		VT_STAGE=leakage
 
-# REPAIR OPTIONS
-# The clock-tree, global-route and ECO stages of the derivative repair hold only at endpoints under the
-# margin. The options stand in a file of their own, so that a change to them redoes those stages.
+# SYNTHESIS AND REPAIR OPTIONS
+# Synthesis of the derivative maps to LVT cells alone, and repair at placement works in LVT first, so that
+# SLVT goes only where the layout needs it. With SLVT open to it, synthesis put 19% of the cells in SLVT and
+# repair at placement took the block to 28% (runs/two_lanes_trial.rst). The clock-tree, global-route and
+# ECO stages repair hold only at endpoints under the margin. The options stand in files of their own, so
+# that a change to them redoes the stages that read them.
+TWO_LANES_SYNTH_DONT_USE := *_ASAP7_75t_SL
 ifeq ($(TOP),$(TWO_TOP))
+$(BUILD)/synth_options.inputs: FORCE | $(BUILD)
+	@echo 'SYNTH_DONT_USE=$(TWO_LANES_SYNTH_DONT_USE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/$(TOP).v: private export SYNTH_DONT_USE = $(TWO_LANES_SYNTH_DONT_USE)
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth_options.inputs
+
 $(BUILD)/repair_options.inputs: FORCE | $(BUILD)
 	@echo '$(TWO_LANES_REPAIR_OPTIONS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -67,3 +78,17 @@ $(BUILD)/repair_options.inputs: FORCE | $(BUILD)
 $(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/eco.odb: private export REPAIR_OPTIONS = $(TWO_LANES_REPAIR_OPTIONS)
 $(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/eco.odb: $(BUILD)/repair_options.inputs
 endif
+
+# MERGE UNIT ALONE
+# The merge unit at two lanes, synthesized with LVT cells only against the block's clock, uncertainty and
+# derate, must meet the period before the derivative's RTL freeze. The bad input is a period of 700 ps.
+MERGE_SYNTH_DIR ?= $(TWO_BUILD)/merge_synth
+MERGE_UNIT_SOURCES = $(addprefix $(TWO_SRC)/rtl/,dvf_pkg.sv dvf_merge_compare.sv dvf_merge_table.sv dvf_merge_emit.sv \
+	dvf_merge_sort.sv)
+two-lanes-merge-synth: two-lanes-src
+	$(call unit_synthesis,$(MERGE_SYNTH_DIR),dvf_merge_sort,NUM_LANES=2,constraints/units/merge_sort.sdc,$(MERGE_UNIT_SOURCES))
+
+two-lanes-merge-synth-case: two-lanes-src
+	! UNIT_PERIOD=700 $(MAKE) --no-print-directory two-lanes-merge-synth MERGE_SYNTH_DIR=$(TWO_BUILD)/merge_synth_case \
+		> $(TWO_BUILD)/merge_synth_case.log 2>&1
+	grep 'negative or missing worst slack' $(TWO_BUILD)/merge_synth_case.log
