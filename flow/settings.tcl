@@ -50,6 +50,6 @@ set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}  ;
 
 # SETTINGS OF ANOTHER BUILD
 # A derivative names a file of its own, read last, which changes only what differs from the values above.
-if {[info exists ::env(BUILD_SETTINGS)]} {
+if {[info exists ::env(BUILD_SETTINGS)] && $::env(BUILD_SETTINGS) ne ""} {
     source $::env(BUILD_SETTINGS)
 }
