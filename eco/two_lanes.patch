@@ -70,6 +70,501 @@ index e44e5f7..c2179bf 100644
      rng = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 1)
      worst, met = arithmetic_error(rng)
      if worst is None:
+diff --git a/rtl/dvf_merge_compare.sv b/rtl/dvf_merge_compare.sv
+index 99a7914..08ac672 100644
+--- a/rtl/dvf_merge_compare.sv
++++ b/rtl/dvf_merge_compare.sv
+@@ -20,24 +20,67 @@ module dvf_merge_compare
+   output logic [NUM_LANES-1:0][12:0]           group_y,
+   output logic [NUM_LANES-1:0][12:0]           group_z,
+   output logic [NUM_LANES-1:0][11:0]           group_score,
++  output logic [(1<<NUM_LANES)-1:1][11+NUM_LANES:0] group_sum,  // [subset]: scores of the subset added
+   output logic [NUM_LANES-1:0][TABLE_SIZE-1:0] table_match,     // [lane][entry]
+-  output logic [NUM_LANES-1:0][NUM_LANES-1:0]  lane_match,      // [lane][earlier lane]
++  output logic [NUM_LANES-1:0][NUM_LANES-1:0]  lane_match,      // [lane][earlier lane], update stage
+   output logic [NUM_LANES-1:0][NUM_LANES-1:0]  previous_match,  // [lane][lane of the group before]
+   output logic [NUM_LANES-1:0]                 pending_match    // [lane]
+ );
+ 
+-  logic [NUM_LANES-1:0][7:0]  window_xy;
+-  logic [NUM_LANES-1:0][7:0]  window_z;
+-  logic [NUM_LANES-1:0][13:0] low_x;
+-  logic [NUM_LANES-1:0][13:0] high_x;
+-  logic [NUM_LANES-1:0][13:0] low_y;
+-  logic [NUM_LANES-1:0][13:0] high_y;
+-  logic [NUM_LANES-1:0][13:0] low_z;
+-  logic [NUM_LANES-1:0][13:0] high_z;
++  logic                                 event_tag;        // tag of the last valid candidate
++  logic                                 next_tag;
++  logic [7:0]                           window_xy;
++  logic [7:0]                           window_z;
++  logic [TABLE_SIZE-1:0][13:0]          entry_low_x;
++  logic [TABLE_SIZE-1:0][13:0]          entry_high_x;
++  logic [TABLE_SIZE-1:0][13:0]          entry_low_y;
++  logic [TABLE_SIZE-1:0][13:0]          entry_high_y;
++  logic [TABLE_SIZE-1:0][13:0]          entry_low_z;
++  logic [TABLE_SIZE-1:0][13:0]          entry_high_z;
++  logic [NUM_LANES-1:0][13:0]           group_low_x;
++  logic [NUM_LANES-1:0][13:0]           group_high_x;
++  logic [NUM_LANES-1:0][13:0]           group_low_y;
++  logic [NUM_LANES-1:0][13:0]           group_high_y;
++  logic [NUM_LANES-1:0][13:0]           group_low_z;
++  logic [NUM_LANES-1:0][13:0]           group_high_z;
++  logic [13:0]                          pending_low_x;
++  logic [13:0]                          pending_high_x;
++  logic [13:0]                          pending_low_y;
++  logic [13:0]                          pending_high_y;
++  logic [13:0]                          pending_low_z;
++  logic [13:0]                          pending_high_z;
++  logic [NUM_LANES-1:0][NUM_LANES-1:0][1:0][2:0][7:0] offset_low;   // [lane][earlier lane][side][axis]
++  logic [NUM_LANES-1:0][NUM_LANES-1:0][1:0][2:0][6:0] offset_high;
++  logic [NUM_LANES-1:0][NUM_LANES-1:0][1:0][2:0][7:0] group_offset_low;
++  logic [NUM_LANES-1:0][NUM_LANES-1:0][1:0][2:0][6:0] group_offset_high;
++  logic [13:0]                          offset;
+   logic [NUM_LANES-1:0][TABLE_SIZE-1:0] table_test;
+-  logic [NUM_LANES-1:0][NUM_LANES-1:0]  lane_test;
+   logic [NUM_LANES-1:0][NUM_LANES-1:0]  previous_test;
+   logic [NUM_LANES-1:0]                 pending_test;
++  logic [(1<<NUM_LANES)-1:1][11+NUM_LANES:0] subset_sum;
++
++  function automatic logic [13:0] widen(input logic [12:0] position);
++    return {position[12], position};
++  endfunction
++
++  // lower seven bits of a - b (side 0) or b - a (side 1), with the borrow on top
++  function automatic logic [7:0] half_below(input logic [12:0] a, input logic [12:0] b, input int side);
++    return side == 0 ? {1'b0, a[6:0]} - {1'b0, b[6:0]} : {1'b0, b[6:0]} - {1'b0, a[6:0]};
++  endfunction
++
++  // upper bits of a - b (side 0) or b - a (side 1), without the borrow from below
++  function automatic logic [6:0] half_above(input logic [12:0] a, input logic [12:0] b, input int side);
++    logic [13:0] left;
++    logic [13:0] right;
++    left = widen(a);
++    right = widen(b);
++    return side == 0 ? left[13:7] - right[13:7] : right[13:7] - left[13:7];
++  endfunction
++
++  // signed difference no larger than the window
++  function automatic logic fits_window(input logic [13:0] difference, input logic [7:0] window);
++    return difference[13] || (difference[12:8] == '0 && difference[7:0] <= window);
++  endfunction
+ 
+   function automatic logic in_window(input logic [12:0] position, input logic signed [13:0] low,
+                                    input logic signed [13:0] high);
+@@ -46,44 +89,137 @@ module dvf_merge_compare
+     return value >= low && value <= high;
+   endfunction
+ 
+-  // WINDOW BOUNDS
+-  // Each candidate carries the tag of its own event, so the window comes from that event's shadow.
++  // LOCAL WINDOW
++  // The window is registered from the shadow of the last valid candidate's event, which takes the shadow
++  // ports and the tag out of the window tests. A shadow is loaded at the start of a stream and first read
++  // here dozens of cycles later, so the copy is never stale. The first group of an event still gets the
++  // window of the event before, which is harmless because that group meets no live entry, no group ahead
++  // and no pending candidate.
+   always_comb begin
++    next_tag = event_tag;
+     for (int k = 0; k < NUM_LANES; k++) begin
+-      window_xy[k] = candidate[k].tag ? shadow1.merge_xy : shadow0.merge_xy;
+-      window_z[k] = candidate[k].tag ? shadow1.merge_z : shadow0.merge_z;
+-      low_x[k] = {candidate[k].x[12], candidate[k].x} - {6'd0, window_xy[k]};
+-      high_x[k] = {candidate[k].x[12], candidate[k].x} + {6'd0, window_xy[k]};
+-      low_y[k] = {candidate[k].y[12], candidate[k].y} - {6'd0, window_xy[k]};
+-      high_y[k] = {candidate[k].y[12], candidate[k].y} + {6'd0, window_xy[k]};
+-      low_z[k] = {candidate[k].z[12], candidate[k].z} - {6'd0, window_z[k]};
+-      high_z[k] = {candidate[k].z[12], candidate[k].z} + {6'd0, window_z[k]};
++      if (candidate[k].valid) begin
++        next_tag = candidate[k].tag;
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      event_tag <= 1'b0;
++    end else begin
++      event_tag <= next_tag;
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    window_xy <= next_tag ? shadow1.merge_xy : shadow0.merge_xy;
++    window_z <= next_tag ? shadow1.merge_z : shadow0.merge_z;
++  end
++
++  // WINDOW BOUNDS
++  // The bounds are put around the stored positions rather than the candidate, so that only a compare
++  // lies between the lane registers and this stage's registers.
++  always_comb begin
++    for (int e = 0; e < TABLE_SIZE; e++) begin
++      entry_low_x[e] = widen(entry_x[e]) - {6'd0, window_xy};
++      entry_high_x[e] = widen(entry_x[e]) + {6'd0, window_xy};
++      entry_low_y[e] = widen(entry_y[e]) - {6'd0, window_xy};
++      entry_high_y[e] = widen(entry_y[e]) + {6'd0, window_xy};
++      entry_low_z[e] = widen(entry_z[e]) - {6'd0, window_z};
++      entry_high_z[e] = widen(entry_z[e]) + {6'd0, window_z};
++    end
++    for (int j = 0; j < NUM_LANES; j++) begin
++      group_low_x[j] = widen(group_x[j]) - {6'd0, window_xy};
++      group_high_x[j] = widen(group_x[j]) + {6'd0, window_xy};
++      group_low_y[j] = widen(group_y[j]) - {6'd0, window_xy};
++      group_high_y[j] = widen(group_y[j]) + {6'd0, window_xy};
++      group_low_z[j] = widen(group_z[j]) - {6'd0, window_z};
++      group_high_z[j] = widen(group_z[j]) + {6'd0, window_z};
++    end
++    pending_low_x = widen(pending_x) - {6'd0, window_xy};
++    pending_high_x = widen(pending_x) + {6'd0, window_xy};
++    pending_low_y = widen(pending_y) - {6'd0, window_xy};
++    pending_high_y = widen(pending_y) + {6'd0, window_xy};
++    pending_low_z = widen(pending_z) - {6'd0, window_z};
++    pending_high_z = widen(pending_z) + {6'd0, window_z};
++  end
++
+   // WINDOW TESTS
+   // The group in the update stage and the pending candidate are tested too, because their results land
+   // in the table only at the end of this cycle.
+   always_comb begin
+     for (int k = 0; k < NUM_LANES; k++) begin
+-      pending_test[k] = in_window(pending_x, low_x[k], high_x[k])
+-                      & in_window(pending_y, low_y[k], high_y[k])
+-                      & in_window(pending_z, low_z[k], high_z[k]);
++      pending_test[k] = in_window(candidate[k].x, pending_low_x, pending_high_x)
++                      & in_window(candidate[k].y, pending_low_y, pending_high_y)
++                      & in_window(candidate[k].z, pending_low_z, pending_high_z);
+       for (int e = 0; e < TABLE_SIZE; e++) begin
+-        table_test[k][e] = in_window(entry_x[e], low_x[k], high_x[k])
+-                         & in_window(entry_y[e], low_y[k], high_y[k])
+-                         & in_window(entry_z[e], low_z[k], high_z[k]);
++        table_test[k][e] = in_window(candidate[k].x, entry_low_x[e], entry_high_x[e])
++                         & in_window(candidate[k].y, entry_low_y[e], entry_high_y[e])
++                         & in_window(candidate[k].z, entry_low_z[e], entry_high_z[e]);
+       end
+       for (int j = 0; j < NUM_LANES; j++) begin
+-        previous_test[k][j] = in_window(group_x[j], low_x[k], high_x[k])
+-                            & in_window(group_y[j], low_y[k], high_y[k])
+-                            & in_window(group_z[j], low_z[k], high_z[k]);
+-        if (j < k) begin
+-          lane_test[k][j] = in_window(candidate[j].x, low_x[k], high_x[k])
+-                          & in_window(candidate[j].y, low_y[k], high_y[k])
+-                          & in_window(candidate[j].z, low_z[k], high_z[k]);
+-        end else begin
+-          lane_test[k][j] = 1'b0;
++        previous_test[k][j] = in_window(candidate[k].x, group_low_x[j], group_high_x[j])
++                            & in_window(candidate[k].y, group_low_y[j], group_high_y[j])
++                            & in_window(candidate[k].z, group_low_z[j], group_high_z[j]);
++      end
++    end
++  end
++
++  // TEST BETWEEN LANES OF THE GROUP
++  // The differences between the lanes are registered in two halves, and the borrow of the lower half is
++  // applied behind the register, to keep the carry chain after the lane registers short. The update
++  // stage then holds them against the window of the group's own event, which has arrived by then even if
++  // its shadow was loaded in the cycle of the compare.
++  always_comb begin
++    offset_low = '0;
++    offset_high = '0;
++    for (int k = 0; k < NUM_LANES; k++) begin
++      for (int j = 0; j < k; j++) begin
++        for (int side = 0; side < 2; side++) begin
++          offset_low[k][j][side][0] = half_below(candidate[j].x, candidate[k].x, side);
++          offset_low[k][j][side][1] = half_below(candidate[j].y, candidate[k].y, side);
++          offset_low[k][j][side][2] = half_below(candidate[j].z, candidate[k].z, side);
++          offset_high[k][j][side][0] = half_above(candidate[j].x, candidate[k].x, side);
++          offset_high[k][j][side][1] = half_above(candidate[j].y, candidate[k].y, side);
++          offset_high[k][j][side][2] = half_above(candidate[j].z, candidate[k].z, side);
++        end
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    for (int k = 0; k < NUM_LANES; k++) begin
++      for (int j = 0; j < k; j++) begin
++        group_offset_low[k][j] <= offset_low[k][j];
++        group_offset_high[k][j] <= offset_high[k][j];
++      end
++    end
++  end
++
++  always_comb begin
++    lane_match = '0;
++    for (int k = 0; k < NUM_LANES; k++) begin
++      for (int j = 0; j < k; j++) begin
++        lane_match[k][j] = 1'b1;
++        for (int side = 0; side < 2; side++) begin
++          for (int axis = 0; axis < 3; axis++) begin
++            offset = {group_offset_high[k][j][side][axis] - {6'd0, group_offset_low[k][j][side][axis][7]},
++                      group_offset_low[k][j][side][axis][6:0]};
++            lane_match[k][j] = lane_match[k][j] & fits_window(offset, axis == 2 ? window_z : window_xy);
++          end
++        end
++      end
++    end
++  end
++
++  // SUMS OF EVERY SUBSET OF THE GROUP
++  always_comb begin
++    for (int m = 1; m < (1 << NUM_LANES); m++) begin
++      subset_sum[m] = '0;
++      for (int k = 0; k < NUM_LANES; k++) begin
++        if (m[k]) begin
++          subset_sum[m] = subset_sum[m] + {{NUM_LANES{1'b0}}, candidate[k].score};
+         end
+       end
+     end
+@@ -107,8 +243,8 @@ module dvf_merge_compare
+       group_z[k] <= candidate[k].z;
+       group_score[k] <= candidate[k].score;
+     end
++    group_sum <= subset_sum;
+     table_match <= table_test;
+-    lane_match <= lane_test;
+     previous_match <= previous_test;
+     pending_match <= pending_test;
+   end
+diff --git a/rtl/dvf_merge_sort.sv b/rtl/dvf_merge_sort.sv
+index 17338f8..2482ca3 100644
+--- a/rtl/dvf_merge_sort.sv
++++ b/rtl/dvf_merge_sort.sv
+@@ -27,6 +27,7 @@ module dvf_merge_sort
+   logic [NUM_LANES-1:0][12:0]           group_y;
+   logic [NUM_LANES-1:0][12:0]           group_z;
+   logic [NUM_LANES-1:0][11:0]           group_score;
++  logic [(1<<NUM_LANES)-1:1][11+NUM_LANES:0] group_sum;
+   logic [NUM_LANES-1:0][TABLE_SIZE-1:0] table_match;
+   logic [NUM_LANES-1:0][NUM_LANES-1:0]  lane_match;
+   logic [NUM_LANES-1:0][NUM_LANES-1:0]  previous_match;
+@@ -68,6 +69,7 @@ module dvf_merge_sort
+     .group_y        (group_y),
+     .group_z        (group_z),
+     .group_score    (group_score),
++    .group_sum      (group_sum),
+     .table_match    (table_match),
+     .lane_match     (lane_match),
+     .previous_match (previous_match),
+@@ -86,6 +88,7 @@ module dvf_merge_sort
+     .group_y        (group_y),
+     .group_z        (group_z),
+     .group_score    (group_score),
++    .group_sum      (group_sum),
+     .table_match    (table_match),
+     .lane_match     (lane_match),
+     .previous_match (previous_match),
+diff --git a/rtl/dvf_merge_table.sv b/rtl/dvf_merge_table.sv
+index cc7d7ba..648a145 100644
+--- a/rtl/dvf_merge_table.sv
++++ b/rtl/dvf_merge_table.sv
+@@ -12,6 +12,7 @@ module dvf_merge_table
+   input  logic [NUM_LANES-1:0][12:0]            group_y,
+   input  logic [NUM_LANES-1:0][12:0]            group_z,
+   input  logic [NUM_LANES-1:0][11:0]            group_score,
++  input  logic [(1<<NUM_LANES)-1:1][11+NUM_LANES:0] group_sum,
+   input  logic [NUM_LANES-1:0][TABLE_SIZE-1:0]  table_match,
+   input  logic [NUM_LANES-1:0][NUM_LANES-1:0]   lane_match,
+   input  logic [NUM_LANES-1:0][NUM_LANES-1:0]   previous_match,
+@@ -33,7 +34,6 @@ module dvf_merge_table
+   localparam int INDEX_BITS = $clog2(TABLE_SIZE);
+   localparam int ITEMS = 2 * NUM_LANES - 1;
+   localparam int SUBSETS = 1 << NUM_LANES;
+-  localparam int RANK_BITS = $clog2(NUM_LANES + 1);
+   localparam logic [11:0] SCORE_MAX = 12'd4095;
+   localparam logic [5:0] MULT_MAX = 6'd63;
+ 
+@@ -48,15 +48,19 @@ module dvf_merge_table
+   // ORDER OF THE STORED SCORES
+   logic [TABLE_SIZE-1:0][TABLE_SIZE-1:0] score_above;     // [i][j], i < j: score i > score j
+   logic [TABLE_SIZE-1:0][TABLE_SIZE-1:0] evict_before;    // [i][j]: i is evicted before j
+-  logic [TABLE_SIZE-1:0][RANK_BITS-1:0]  rank;            // entries below, up to NUM_LANES
+-  logic [NUM_LANES-1:0][TABLE_SIZE-1:0]  lowest;          // [r]: valid entry of rank r from the bottom
+-  logic                                  lowest_seen;
+-  logic [TABLE_SIZE-1:0]                 pending_first;   // pending score at the lowest entry goes before it
++  logic [TABLE_SIZE-1:0][NUM_LANES-1:0]  rank;            // [r]: more than r entries below
++  logic [NUM_LANES-1:0][TABLE_SIZE-1:0]  lowest;          // [r]: entry of rank r from the bottom, table full
++  logic [TABLE_SIZE-1:0][TABLE_SIZE-1:0] goes_before;     // [i][j]: j is evicted before i
++  logic [NUM_LANES-1:0]                  pending_count;   // [r]: pending score beats more than r entries
++  logic [TABLE_SIZE-1:0]                 pending_beaten;  // pending score beats this entry or a lower one
++  logic                                  pending_tie;     // pending score ties an entry of lower index
++  logic                                  pending_lowest;  // pending score at the lowest entry stays lowest
+ 
+   // SCORE TESTS
+   logic [TABLE_SIZE-1:0]                 pending_above;   // pending score > entry score
+   logic [TABLE_SIZE-1:0]                 pending_below;   // pending score < entry score
+   logic [TABLE_SIZE-1:0]                 beats_entry;     // lane 0 score > entry score
++  logic [NUM_LANES-1:0]                  beats_count;     // [r]: lane 0 score beats more than r entries
+   logic [NUM_LANES-1:0][TABLE_SIZE-1:0]  above_peak;      // lane score > entry peak
+   logic [NUM_LANES-1:0][NUM_LANES-1:0]   above_lane;      // [k][j]: lane k score > lane j score
+   logic [NUM_LANES-1:0]                  above_pending;   // lane score > pending score
+@@ -68,9 +72,11 @@ module dvf_merge_table
+ 
+   // SUMS OF EVERY SUBSET OF THE GROUP
+   // A fold adds the candidate score, and saturation commutes with sums of positive scores, so every
+-  // result is one of these sums, prepared from registers ahead of the decisions.
++  // result is one of these sums, prepared from registers ahead of the decisions. The sums of the group
++  // alone come from the compare stage, so that each of these adds two words.
+   logic [TABLE_SIZE-1:0][SUBSETS-1:0][11:0]           stored_sum;   // stored score plus the subset
+   logic [SUBSETS-1:0][11:0]                           pending_sum;  // pending score plus the subset
++  logic [SUBSETS-1:0][11+NUM_LANES:0]                 group_add;    // scores of the subset added
+   logic [NUM_LANES-1:0][SUBSETS-1:0][11:0]            lane_sum;     // lane score plus the subset
+   logic [TABLE_SIZE-1:0][NUM_LANES:0][5:0]            stored_mult;  // stored multiplicity plus a count
+ 
+@@ -111,16 +117,10 @@ module dvf_merge_table
+   logic [NUM_LANES-1:0][ITEMS-1:0][INDEX_BITS-1:0]    item_index;
+   logic [NUM_LANES-1:0][ITEMS-1:0]                    item_lowest;
+ 
+-  function automatic logic [11:0] subset_sum(input logic [11:0] base, input int subset,
+-                                             input logic [NUM_LANES-1:0][11:0] scores);
+-    logic [12+NUM_LANES-1:0] sum;
+-    sum = {{NUM_LANES{1'b0}}, base};
+-    for (int k = 0; k < NUM_LANES; k++) begin
+-      if (subset[k]) begin
+-        sum = sum + {{NUM_LANES{1'b0}}, scores[k]};
+-      end
+-    end
+-    return |sum[12+NUM_LANES-1:12] ? SCORE_MAX : sum[11:0];
++  function automatic logic [11:0] subset_sum(input logic [11:0] base, input logic [11+NUM_LANES:0] group);
++    logic [12+NUM_LANES:0] sum;
++    sum = {{(NUM_LANES+1){1'b0}}, base} + {1'b0, group};
++    return |sum[12+NUM_LANES:12] ? SCORE_MAX : sum[11:0];
+   endfunction
+ 
+   function automatic logic [5:0] add_mult(input logic [5:0] base, input logic [1:0] count);
+@@ -162,15 +162,36 @@ module dvf_merge_table
+ 
+   function automatic logic [TABLE_SIZE-1:0] lowest_one(input logic [TABLE_SIZE-1:0] entries);
+     logic [TABLE_SIZE-1:0] one;
+-    logic seen;
+-    seen = 1'b0;
+     for (int e = 0; e < TABLE_SIZE; e++) begin
+-      one[e] = entries[e] & !seen;
+-      seen = seen | entries[e];
++      one[e] = entries[e] & ~|(entries & ((TABLE_SIZE'(1) << e) - 1'b1));
+     end
+     return one;
+   endfunction
+ 
++  // Set bits are counted up to NUM_LANES as a thermometer ([r]: more than r) in a tree of gates, because
++  // a count written with adders put full adder cells into the fold loop.
++  function automatic logic [NUM_LANES-1:0] count_up(input logic [TABLE_SIZE-1:0] bits);
++    logic [TABLE_SIZE-1:0][NUM_LANES-1:0] level;
++    logic [NUM_LANES-1:0] left;
++    logic [NUM_LANES-1:0] right;
++    for (int e = 0; e < TABLE_SIZE; e++) begin
++      level[e] = NUM_LANES'(bits[e]);
++    end
++    for (int width = TABLE_SIZE / 2; width >= 1; width = width / 2) begin
++      for (int i = 0; i < width; i++) begin
++        left = level[2 * i];
++        right = level[2 * i + 1];
++        for (int r = 0; r < NUM_LANES; r++) begin
++          level[i][r] = left[r] | right[r];
++          for (int p = 0; p < r; p++) begin
++            level[i][r] = level[i][r] | (left[p] & right[r - 1 - p]);
++          end
++        end
++      end
++    end
++    return level[0];
++  endfunction
++
+   function automatic logic [INDEX_BITS-1:0] encode(input logic [TABLE_SIZE-1:0] one_hot);
+     logic [INDEX_BITS-1:0] index;
+     index = '0;
+@@ -217,25 +238,27 @@ module dvf_merge_table
+       end
+     end
+ 
+-    // rank of each entry from the bottom, counted up to NUM_LANES
++    // Rank of each entry from the bottom, counted up to NUM_LANES. The order is read only to evict, when
++    // the table is full, so the valid bits are left out of it.
+     for (int i = 0; i < TABLE_SIZE; i++) begin
+-      rank[i] = '0;
+       for (int j = 0; j < TABLE_SIZE; j++) begin
+-        if (j != i && entry_valid[j] && evict_before[j][i] && rank[i] < RANK_BITS'(NUM_LANES)) begin
+-          rank[i] = rank[i] + 1'b1;
+-        end
++        goes_before[i][j] = j != i && evict_before[j][i];
+       end
+-      for (int r = 0; r < NUM_LANES; r++) begin
+-        lowest[r][i] = entry_valid[i] && rank[i] == RANK_BITS'(r);
++      rank[i] = count_up(goes_before[i]);
++      lowest[0][i] = !rank[i][0];
++      for (int r = 1; r < NUM_LANES; r++) begin
++        lowest[r][i] = rank[i][r - 1] && !rank[i][r];
+       end
+     end
+ 
+-    // the pending score, placed at the lowest entry, against every entry with the index as tie break
+-    lowest_seen = 1'b0;
+-    for (int j = 0; j < TABLE_SIZE; j++) begin
+-      pending_first[j] = pending_below[j] | (!pending_above[j] & !pending_below[j] & lowest_seen);
+-      lowest_seen = lowest_seen | lowest[0][j];
++    // The pending score replaces the lowest entry and stays lowest unless it also beats a second entry or
++    // ties one of lower index. This is found from the score tests alone, without the rank.
++    pending_count = count_up(pending_above & entry_valid);
++    for (int e = 0; e < TABLE_SIZE; e++) begin
++      pending_beaten[e] = |(pending_above & entry_valid & ((TABLE_SIZE'(2) << e) - 1'b1));
+     end
++    pending_tie = |(~pending_above & ~pending_below & entry_valid & ~pending_beaten);
++    pending_lowest = !pending_count[SECOND] & !pending_tie;
+   end
+ 
+   // SCORE TESTS
+@@ -245,6 +268,7 @@ module dvf_merge_table
+       pending_below[e] = pending_score < entry_score[e];
+       beats_entry[e] = group_score[0] > entry_score[e];
+     end
++    beats_count = count_up(beats_entry & entry_valid);
+     for (int k = 0; k < NUM_LANES; k++) begin
+       for (int e = 0; e < TABLE_SIZE; e++) begin
+         above_peak[k][e] = group_score[k] > entry_peak[e];
+@@ -268,15 +292,19 @@ module dvf_merge_table
+ 
+   // SUBSET SUMS
+   always_comb begin
++    group_add[0] = '0;
++    for (int m = 1; m < SUBSETS; m++) begin
++      group_add[m] = group_sum[m];
++    end
+     for (int m = 0; m < SUBSETS; m++) begin
+       for (int e = 0; e < TABLE_SIZE; e++) begin
+-        stored_sum[e][m] = subset_sum(entry_score[e], m, group_score);
++        stored_sum[e][m] = subset_sum(entry_score[e], group_add[m]);
+       end
+-      pending_sum[m] = subset_sum(pending_score, m, group_score);
++      pending_sum[m] = subset_sum(pending_score, group_add[m]);
+       for (int r = 0; r < NUM_LANES; r++) begin
+         // after a restart from lane r only later lanes can add to it
+         if ((m & ((2 << r) - 1)) == 0) begin
+-          lane_sum[r][m] = subset_sum(group_score[r], m, group_score);
++          lane_sum[r][m] = subset_sum('0, group_add[m | (1 << r)]);
+         end else begin
+           lane_sum[r][m] = '0;
+         end
+@@ -390,16 +418,14 @@ module dvf_merge_table
+       lowest_now[k] = '0;
+       beats_lowest[k] = 1'b0;
+       if (k == 0 && k != LAST) begin
+-        // lane 0 reads the stored order and the pending score, without selecting values
++        // Lane 0 beats the lowest entry when it beats any entry. After a pending eviction it beats the new
++        // lowest when it beats the pending score or at least two entries, so no score is selected here.
+         if (!evict_pending) begin
+           lowest_now[k] = lowest[0];
+-          beats_lowest[k] = |(lowest[0] & beats_entry);
+-        end else if (|(lowest[SECOND] & pending_first)) begin
+-          lowest_now[k] = lowest[0];
+-          beats_lowest[k] = above_pending[0];
++          beats_lowest[k] = |(beats_entry & entry_valid);
+         end else begin
+-          lowest_now[k] = lowest[SECOND];
+-          beats_lowest[k] = |(lowest[SECOND] & beats_entry);
++          lowest_now[k] = pending_lowest ? lowest[0] : lowest[SECOND];
++          beats_lowest[k] = above_pending[0] | beats_count[SECOND];
+         end
+       end else if (k != LAST) begin
+         // a middle lane compares the scores of the few entries that can be lowest
 diff --git a/rtl/dvf_top.sv b/rtl/dvf_top_two_lanes.sv
 similarity index 88%
 rename from rtl/dvf_top.sv

@@ -80,15 +80,19 @@ $(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/eco.odb: $(BUILD)/repair_opt
 endif
 
 # MERGE UNIT ALONE
-# The merge unit at two lanes, synthesized with LVT cells only against the block's clock, uncertainty and
-# derate, must meet the period before the derivative's RTL freeze. The bad input is a period of 700 ps.
+# The merge unit at two lanes, synthesized with LVT cells only against the block's uncertainty and derate,
+# must meet 924 ps before the derivative's RTL freeze. Synthesis trades all spare time for area at the
+# clock that it is given, which left -18.9 ps at 924 ps, so the unit is built and checked at 900 ps and
+# keeps 24 ps in hand at the block's clock. The bad input is a period of 700 ps.
+MERGE_UNIT_PERIOD ?= 900
 MERGE_SYNTH_DIR ?= $(TWO_BUILD)/merge_synth
 MERGE_UNIT_SOURCES = $(addprefix $(TWO_SRC)/rtl/,dvf_pkg.sv dvf_merge_compare.sv dvf_merge_table.sv dvf_merge_emit.sv \
 	dvf_merge_sort.sv)
+two-lanes-merge-synth: private export UNIT_PERIOD = $(MERGE_UNIT_PERIOD)
 two-lanes-merge-synth: two-lanes-src
 	$(call unit_synthesis,$(MERGE_SYNTH_DIR),dvf_merge_sort,NUM_LANES=2,constraints/units/merge_sort.sdc,$(MERGE_UNIT_SOURCES))
 
 two-lanes-merge-synth-case: two-lanes-src
-	! UNIT_PERIOD=700 $(MAKE) --no-print-directory two-lanes-merge-synth MERGE_SYNTH_DIR=$(TWO_BUILD)/merge_synth_case \
+	! $(MAKE) --no-print-directory two-lanes-merge-synth MERGE_UNIT_PERIOD=700 MERGE_SYNTH_DIR=$(TWO_BUILD)/merge_synth_case \
 		> $(TWO_BUILD)/merge_synth_case.log 2>&1
 	grep 'negative or missing worst slack' $(TWO_BUILD)/merge_synth_case.log
