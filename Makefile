@@ -194,32 +194,58 @@ clean:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks on release 1.0 and on the patched copy of release 1.1, the lock
-# and design checks of release 1.2's configuration, whose design is that patched copy, the flow
-# through placement with its checks and the equivalence proof, then the early constraint check on the
-# placed design.
+# The patched copies of the sources are made first. Five groups of checks then run side by side, each
+# pinned to cores of its own, and none runs a check twice on the same sources:
+# - the sign-off command's function checks on release 1.0;
+# - the same on release 1.1's patched copy, with the lock and design checks of release 1.2's
+#   configuration, whose design is that copy, and the commit-edge bench on its RTL;
+# - release 1.0's flow through placement with its checks, the equivalence proof and the early check;
+# - the two-lane derivative's lock, design and bench checks and the commit-edge bench on its RTL;
+# - the derivative's flow through placement with its checks, the equivalence proof and the early check.
 SIGNOFF_OUT := $(BUILD)/../signoff
+CI_GROUPS := ci-function ci-function-vtx-limit ci-layout ci-two-lanes-function ci-two-lanes-layout
+.PHONY: ci $(CI_GROUPS)
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
-	$(MAKE) eco-src
-	signoff run signoff/$(TOP)_vtx_limit.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	$(MAKE) --no-print-directory eco-src two-lanes-src
+	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) --output-sync=target $(CI_GROUPS)
+
+ci-function:
+	taskset -c 0-2 signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 3 \
+		--out $(SIGNOFF_OUT)/ci-function
+
+ci-function-vtx-limit:
+	taskset -c 3-5 signoff run signoff/$(TOP)_vtx_limit.toml --only lock,design,bench,coverage,mutants -j 3 \
 		--out $(SIGNOFF_OUT)/ci-function-vtx-limit
-	signoff run signoff/$(TOP)_recovery.toml --only lock,design -j $(THREADS) --out $(SIGNOFF_OUT)/ci-recovery
-	$(MAKE) ci-flow
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
+	taskset -c 3-5 signoff run signoff/$(TOP)_recovery.toml --only lock,design -j 3 --out $(SIGNOFF_OUT)/ci-recovery
+	$(MAKE) --no-print-directory commit-edge commit-edge-case THREADS=3 CPUS=3-5
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow THREADS=3 CPUS=6-8
+	taskset -c 6-8 signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def -j 3 --out $(SIGNOFF_OUT)/ci-early
+
+ci-two-lanes-function:
+	taskset -c 9-10 signoff run signoff/$(TWO_TOP).toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci-function-two-lanes
+	$(MAKE) --no-print-directory commit-edge COMMIT_EDGE_RTL=$(TWO_SRC)/rtl COMMIT_EDGE_LANES=2 THREADS=2 CPUS=9-10
+
+ci-two-lanes-layout:
+	$(TWO_MAKE) ci-flow THREADS=4 CPUS=11-14
+	taskset -c 11-14 signoff run signoff/$(TWO_TOP).toml --early $(TWO_BUILD)/place_repair.def -j 4 \
+		--out $(SIGNOFF_OUT)/ci-early-two-lanes
 
 # SIGN-OFF
-# The whole run of the sign-off command on the rebuilt GDS of release 1.0, of the 1.1 ECO and of the 1.2
-# recovery pass, each followed by the project's own checks on its routed netlist and database. Every run goes ahead whatever the one
-# before it says, and the exit codes are kept for the last line. The command stands on lines of its own,
-# so that make -n only prints it.
+# The whole run of the sign-off command on the rebuilt GDS of release 1.0, of the 1.1 ECO, of the 1.2
+# recovery pass and of the two-lane derivative, each followed by the project's own checks on its routed
+# netlist and database. Every run goes ahead whatever the one before it says, and the exit codes are kept
+# for the last line. The command stands on lines of its own, so that make -n only prints it.
 SIGNOFF_JOBS ?= 8
-STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD),$(build)/signoff.status $(build)/checks.status)
+# The two-lane derivative is twice release 1.x's size, so fewer of its checks run at once, within memory.
+TWO_SIGNOFF_JOBS ?= 3
+STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD) $(TWO_BUILD),$(build)/signoff.status $(build)/checks.status)
 SIGNOFF_CPUS ?= 4-11
 OWN_CHECKS := checks clock-report final-report layout-check
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) ECO_FROM=vtx_limit RTL='$(ECO_RTL)' \
 	TB=$(ECO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset'
-signoff: leakage eco-vtx-limit power-recovery
+signoff: leakage eco-vtx-limit power-recovery two-lanes
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP); \
 		echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(LEAKAGE)/$(TOP).v VT_DESIGN=$(BUILD)/leakage.odb VT_STAGE=leakage; \
@@ -232,6 +258,9 @@ signoff: leakage eco-vtx-limit power-recovery
 		echo $$? > $(REC_BUILD)/signoff.status
 	$(REC_MAKE) -k $(OWN_CHECKS) recovery-leakage CHECK_NETLIST=$(REC_BUILD)/leakage/$(TOP).v VT_DESIGN=$(REC_BUILD)/leakage.odb \
 		VT_STAGE=leakage; checks=$$?; $(MAKE) --no-print-directory recovery-frozen; echo $$(( checks | $$? )) > $(REC_BUILD)/checks.status
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TWO_TOP).toml -j $(TWO_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TWO_TOP); \
+		echo $$? > $(TWO_BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k two-lanes-checks; echo $$? > $(TWO_BUILD)/checks.status
 	@for file in $(STATUS_FILES); do echo "$$file: $$(cat $$file)"; done
 	exit $$(cat $(STATUS_FILES) | sort -n | tail -1)
 
