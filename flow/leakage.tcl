@@ -219,6 +219,56 @@ proc reverse_failures {batch} {
     return $reversed
 }
 
+set batch_limit 4000
+
+# SLVT TO LVT
+# A build may first move SLVT cells with slack to their LVT twins (LEAKAGE_SLVT_TO_LVT), which leak several
+# times less, before the RVT swaps. The batches and reversals are those below. Each cell keeps its RVT twin for later.
+set slvt_moved 0
+if {[info exists ::env(LEAKAGE_SLVT_TO_LVT)] && $::env(LEAKAGE_SLVT_TO_LVT)} {
+    set rvt_twins {}
+    set lvt_pool {}
+    foreach inst $pool {
+        lassign [dict get $twins $inst] master rvt
+        dict set rvt_twins $inst $rvt
+        if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} continue
+        set lvt [$db findMaster ${base}_ASAP7_75t_L]
+        if {$lvt eq "NULL" || [$lvt getWidth] != [$master getWidth]} continue
+        lappend lvt_pool $inst
+        dict set twins $inst [list $master $lvt]
+    }
+    foreach threshold {200 120 80 50 30 20} {
+        while {[llength $lvt_pool]} {
+            set ranked {}
+            foreach inst $lvt_pool {
+                set slack [cell_slack $inst]
+                if {$slack >= $threshold} {
+                    lappend ranked [list $inst $slack]
+                }
+            }
+            if {![llength $ranked]} break
+            set ranked [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$batch_limit - 1}]]
+            set batch {}
+            set done {}
+            foreach entry $ranked {
+                lassign $entry inst slack
+                dict set done $inst 1
+                if {[$inst swapMaster [lindex [dict get $twins $inst] 1]]} {
+                    dict set batch $inst $slack
+                }
+            }
+            set lvt_pool [lmap inst $lvt_pool { expr {[dict exists $done $inst] ? [continue] : $inst} }]
+            set reversed [reverse_failures $batch]
+            incr slvt_moved [expr {[dict size $batch] - $reversed}]
+            puts [format "threshold %3d ps: %5d SLVT to LVT, %4d given back, SLVT %.2f %%" \
+                $threshold [dict size $batch] $reversed [dict get [vt_shares] SL]]
+        }
+    }
+    dict for {inst rvt} $rvt_twins {
+        dict set twins $inst [list [$inst getMaster] $rvt]
+    }
+}
+
 # SWAPS BY SLACK
 # Candidates go over in batches, the most slack first, and the threshold falls only once no cell
 # above it is left. The target lies a point above the specification's floor, to leave room for the
@@ -228,7 +278,6 @@ set rvt_target [expr {$rvt_floor + 1.0}]
 set total [tcl::mathop::+ {*}[dict values $start_counts]]
 set target_count [expr {int(ceil($rvt_target * $total / 100.0))}]
 set thresholds {250 200 160 125 100 80 60 45 35 25 20 15}
-set batch_limit 4000
 set taken {}
 set reversed_total 0
 set needed [expr {$target_count - [dict get [vt_counts] R]}]
@@ -292,6 +341,9 @@ dict for {name slacks} $start_slacks {
     puts $report [format "%-28s %12.1f %12.1f" "$name hold wns (ps)" $hold $end_hold]
 }
 puts $report "swapped to RVT: [expr {[dict get $end_counts R] - [dict get $start_counts R]}] cells, $reversed_total given back on the way"
+if {[info exists ::env(LEAKAGE_SLVT_TO_LVT)] && $::env(LEAKAGE_SLVT_TO_LVT)} {
+    puts $report "moved from SLVT to LVT first: $slvt_moved cells"
+}
 close $report
 puts [exec cat $reports/leakage.txt]
 

@@ -77,6 +77,15 @@ $(BUILD)/repair_options.inputs: FORCE | $(BUILD)
 
 $(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/eco.odb: private export REPAIR_OPTIONS = $(TWO_LANES_REPAIR_OPTIONS)
 $(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/eco.odb: $(BUILD)/repair_options.inputs
+
+# The leakage pass moves SLVT cells with slack to LVT before its RVT swaps, as the recovery of release 1.2
+# did. The derivative leaves placement with a fifth of its cells in SLVT, which leak most.
+$(BUILD)/leakage_options.inputs: FORCE | $(BUILD)
+	@echo 'LEAKAGE_SLVT_TO_LVT=1' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/leakage.odb: private export LEAKAGE_SLVT_TO_LVT = 1
+$(BUILD)/leakage.odb: $(BUILD)/leakage_options.inputs
 endif
 
 # MERGE UNIT ALONE
