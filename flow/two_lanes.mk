@@ -12,7 +12,7 @@ TWO_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(TWO_BUILD) RTL='$
 	XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' BUILD_SETTINGS=flow/two_lanes.tcl
 
 .PHONY: two-lanes-src two-lanes-synth two-lanes-place two-lanes two-lanes-ci-flow two-lanes-early two-lanes-checks \
-	two-lanes-merge-synth two-lanes-merge-synth-case
+	two-lanes-merge-synth two-lanes-merge-synth-case two-lanes-vt-by-unit
 
 $(TWO_BUILD)/src.inputs: FORCE
 	@mkdir -p $(TWO_BUILD)
@@ -105,3 +105,10 @@ two-lanes-merge-synth-case: two-lanes-src
 	! $(MAKE) --no-print-directory two-lanes-merge-synth MERGE_UNIT_PERIOD=700 MERGE_SYNTH_DIR=$(TWO_BUILD)/merge_synth_case \
 		> $(TWO_BUILD)/merge_synth_case.log 2>&1
 	grep 'negative or missing worst slack' $(TWO_BUILD)/merge_synth_case.log
+
+# SLVT BY UNIT
+# Cells and SLVT cells of the synthesis and of the placed design, by unit, for the record.
+two-lanes-vt-by-unit: two-lanes-place
+	python3 flow/vt_by_unit.py $(TWO_BUILD)/synth/$(TWO_TOP).v
+	$(TWO_MAKE) $(TWO_BUILD)/checks/place_repair.v
+	python3 flow/vt_by_unit.py $(TWO_BUILD)/checks/place_repair.v
