@@ -86,11 +86,31 @@ candidate at cycle t folds into the lowest entry and lifts its score. A candidat
 entry must then replace the entry that is now the lowest. If the lift landed a cycle late, the second
 candidate would replace the lifted entry instead, and the RTL would lose a vertex that the model keeps.
 
-We shorten the loop without changing the order. The order of the stored scores is held as state, and only
-the entries that change in a cycle update it, from compares of their possible new scores against the
-other entries, which are prepared from registers ahead of the decisions. The update stays a one-cycle
-loop, so the unit adds no cycle (m = 0). An added pipeline cycle would not help, because the decision at
-t + 1 must see the update of t, and forwarding that update puts the loop back.
+We shorten the loop without changing the order, and it stays a one-cycle loop, so the unit adds no cycle
+(m = 0). An added pipeline cycle would not help, because the decision at t + 1 must see the update of t,
+and forwarding that update puts the loop back. Holding the whole pairwise order as state was tried first
+and made the unit half as large again and slower, because the two lowest entries still had to be found
+from it in the loop. The loop was shortened instead by taking work out of it:
+
+- The sums of the group's scores for every subset of its lanes are formed and registered in the compare
+  stage, so the new scores are selected, not added, in the loop.
+- The two lowest entries are found by a tree of gates over the pairwise score compares, not by counting
+  ranks with adders.
+- Whether the pending score stays the lowest, and whether lane 0 beats the lowest entry, come straight
+  from the score compares.
+- The valid bits are left out of the score order, which is read only when the table is full.
+
+The compare stage was also shortened, so that the loop sets the unit's period:
+
+- The merge window is held in a register of the merge unit, loaded from the shadow of the last valid
+  candidate's event. A shadow is loaded at a stream start and first read by the merge unit dozens of
+  cycles later, so the copy is never stale. The first group of an event still sees the window of the
+  event before, which cannot matter, because that group meets no live entry, no group ahead and no
+  pending candidate.
+- The window's bounds are put around the stored positions rather than the candidate, so only a compare
+  lies between the lane registers and the compare stage's registers.
+- The test between the two lanes of a group moves to the update stage, against the group's own window,
+  from differences registered in two halves.
 
 Matches are handled as at release 1.x. The compare stage tests each candidate against the table as
 stored, against the candidates of lower lanes in its own cycle, and against the candidates still in the
@@ -100,7 +120,10 @@ at t folds into it, as in the model.
 
 The bar is the merge unit synthesized alone at two lanes with LVT cells only, meeting 924 ps at the slow
 corner with the block's 28 ps of uncertainty and its 5% derate on cells and wires, before the derivative's
-RTL freeze. The derate matters: a loop of 896 ps without it becomes 941 ps with it.
+RTL freeze. The derate matters: a loop of 896 ps without it becomes 941 ps with it. Synthesis gives all
+spare time back as area at the clock that it is given, which left the unit 18.9 ps short at 924 ps, so
+``make two-lanes-merge-synth`` builds it for 900 ps and fails on any negative slack there. It meets
+900 ps with 5.6 ps to spare in 22,972 cells, about 30 ps in hand at 924 ps (runs/two_lanes_trial.rst).
 
 The merge unit's bench at two lanes gets the full-table case above, in variants: the lift by lane 0 and by
 lane 1, the new candidate in either lane, in the same cycle and the next, and ties at the lowest scores.
@@ -124,7 +147,8 @@ SLVT budget by unit
 SLVT stays at most 25% of cells through closure. At one lane, placement reached 22.1% and routing 20.1%.
 The trial at two lanes reached 29% after repair at placement. The trial's record does not name the paths
 that took the SLVT, so the first placement of the derivative names them, by unit, in
-runs/two_lanes_trial.rst, and each unit over its share is shortened in the RTL before the freeze.
+runs/two_lanes_trial.rst, and each unit over its share is shortened in the RTL before the freeze. The
+table below is the budget that the plan set before the first placement.
 
 ===============================  ===========  =====================================================
 Unit                             SLVT share   Known paths and their remedy
@@ -136,6 +160,20 @@ Conditioner                      22%          reciprocal stages, as at release 1
 Pair generator, control, AXI     10%          none known
 Block at placement               23%          the aim; repair stops taking SLVT at 24%
 ===============================  ===========  =====================================================
+
+The first placements found one cause behind most of the SLVT. Synthesis builds for the clock that it can
+reach, and the merge table's update loop missed 924 ps by 124 ps on synthesis's layout estimate, so the
+whole block was built for about 1,050 ps. The lanes' subtractors came out as ripple chains of full adders,
+and repair at placement then swapped a third of the block to SLVT: 30.3% of the cells, with the lanes at
+31% and the merge unit at 35%. Splitting the dividers to one quotient bit a stage (10 cycles and 6,900
+registers more) only took the block to 28%, and a radix-4 root stage gained nothing, so both were dropped.
+Three changes took the block to 7.1% at placement, with setup at +42.8 ps:
+
+- the merge loop, shortened as above, so that synthesis aims at the real clock;
+- synthesis in LVT alone, so that SLVT is not spent before the layout shows where it is needed;
+- repair at placement in LVT first, with SLVT opened only for what sizing and buffering in LVT leave.
+
+These are options of the derivative's own build (flow/two_lanes.mk and flow/two_lanes.tcl).
 
 Placed timing is judged at SS in func mode, with scan flops, clock gates, 5% OCV and 28 ps of uncertainty.
 It must come within about 5% of the period (46 ps) with SLVT at most 25% before routing is started. Long
@@ -193,8 +231,9 @@ These are in the derivative's flow from its first run, as settings and options o
   added, every unit leaves reset on the same edge as at release 1.x, and a lane's clock gate (open while
   its reset is asserted) does not stand in front of its copy. Synthesis keeps equal registers apart, as it
   does for the broadcast copies.
-- The leakage pass swaps cells by slack to RVT until RVT is at least 35% of cells, with the recovery's
-  steps from SLVT to LVT and from LVT to RVT and its downsizing by slack.
+- The leakage pass first moves SLVT cells with slack to LVT, as the recovery did, and then swaps cells by
+  slack to RVT until RVT is at least 35% of cells. The recovery's downsizing by slack is left out, since it
+  took only 173 cells at release 1.2.
 - The margins are the recovery's: setup is repaired to 13 ps, so that routing leaves the 10 ps that the
   sign-off needs, and hold to 10 ps, so that sign-off leaves 8.
 
