@@ -351,3 +351,16 @@ recovery-frozen: power-recovery
 		--output $(REC_BUILD)/frozen_except.toml --stage "the recovery pass" \
 		--removed-as "removed as hold buffers that no endpoint needs" --moved-as "resized and moved by legalization"
 	diff signoff/$(TOP)_recovery.frozen.toml $(REC_BUILD)/frozen_except.toml
+
+# RELEASES 1.0 TO 1.2 UNCHANGED
+# The final DEFs and netlists of the three releases, rebuilt from this checkout, against their release
+# builds at commit b087d37 (runs/releases_1x.sha256). The bad input is the list with one sum changed.
+.PHONY: releases-unchanged releases-unchanged-case
+releases-unchanged: leakage eco-vtx-limit power-recovery
+	sha256sum -c runs/releases_1x.sha256
+
+releases-unchanged-case: leakage eco-vtx-limit power-recovery
+	awk 'NR == 1 { $$1 = ($$1 ~ /^0/ ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' runs/releases_1x.sha256 \
+		> $(BUILD)/releases_case.sha256
+	! cmp -s runs/releases_1x.sha256 $(BUILD)/releases_case.sha256
+	! sha256sum -c $(BUILD)/releases_case.sha256

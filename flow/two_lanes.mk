@@ -12,7 +12,7 @@ TWO_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(TWO_BUILD) RTL='$
 	XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' BUILD_SETTINGS=flow/two_lanes.tcl
 
 .PHONY: two-lanes-src two-lanes-synth two-lanes-place two-lanes two-lanes-ci-flow two-lanes-early two-lanes-checks \
-	two-lanes-merge-synth two-lanes-merge-synth-case two-lanes-vt-by-unit
+	two-lanes-merge-synth two-lanes-merge-synth-case two-lanes-vt-by-unit two-lanes-picture
 
 $(TWO_BUILD)/src.inputs: FORCE
 	@mkdir -p $(TWO_BUILD)
@@ -112,3 +112,13 @@ two-lanes-vt-by-unit: two-lanes-place
 	python3 flow/vt_by_unit.py $(TWO_BUILD)/synth/$(TWO_TOP).v
 	$(TWO_MAKE) $(TWO_BUILD)/checks/place_repair.v
 	python3 flow/vt_by_unit.py $(TWO_BUILD)/checks/place_repair.v
+
+# PICTURE
+# The derivative's routed layout after the leakage pass, cut to 64 colours.
+$(eval $(call inputs,picture_two_lanes,flow/picture.tcl $(TWO_BUILD)/leakage/$(TWO_TOP).def,$(TWO_BUILD)/leakage/$(TWO_TOP).def))
+doc/layout_two_lanes.png: $(BUILD)/picture_two_lanes.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE=$(TWO_BUILD)/layout.png DEF=$(TWO_BUILD)/leakage/$(TWO_TOP).def $(PIN) \
+		openroad -no_splash -exit flow/picture.tcl > $(TWO_BUILD)/picture.log 2>&1
+	convert $(TWO_BUILD)/layout.png -colors 64 PNG8:$@
+
+two-lanes-picture: doc/layout_two_lanes.png
