@@ -177,3 +177,65 @@ inverter now drives its 14 loads at 77 ps of slew instead of 199 ps, and four lo
 core reset moved behind a buffer, so trk_ready and the vertex outputs are back at or under release 1.0's
 157.5 and 286.3 ps. The AXI outputs are 70 ps faster than release 1.1's and 18 ps slower than release
 1.0's. The recovery stage left the cells of the data and reset port paths at their threshold voltage.
+
+Results and open items of releases 1.0 to 1.2
+---------------------------------------------
+
+Release 1.0's figures come from its release run on the layout that commit 66dcaa3 builds, release 1.1's
+from its release run on the layout that commit f5c81b1 builds (the same as 30398d1's), and release 1.2's
+from its release run on the layout that commit b087d37 builds, unless the row names another source.
+
+==========================================  ==================  ====================  ====================  ====================
+Target                                      Limit               Release 1.0           Release 1.1           Release 1.2
+==========================================  ==================  ====================  ====================  ====================
+core_clk setup, SS 0.63 V 100 C, func       924 ps              +21.5 ps              +21.5 ps              +17.3 ps
+Hold, func, SS and FF                       >= 0                +23.5 ps, +9.6 ps     +23.5 ps, +9.6 ps     +22.5 ps, +8.9 ps
+Shift and capture at 10 ns, SS              >= 0                +4.73 ns setup        +4.73 ns setup        +4.79 ns setup
+Event throughput (bench, workload)          <= 486 cycles       373 cycles            373 cycles            373 cycles
+Vertex latency (bench, latency)             <= 450 cycles       431 cycles            431 cycles            431 cycles
+Cells before scan                           about 48,000        55,397 (NUM_LANES 1)  55,845 (patched)      55,845 (1.1's)
+Utilization at the start of placement       52%                 52.2%                 52.2% (unchanged)     52.2% (unchanged)
+Outline                                     1.6 : 1             188.352 x 117.72 um   unchanged             unchanged
+Die area                                    <= 22,173 um^2      22,172.8 um^2         22,172.8 um^2         22,172.8 um^2
+Static IR drop, VDD and VSS                 <= 3%               1.25%, 0.85% (est.)   1.25%, 0.85% (est.)   1.24%, 0.82% (est.)
+SLVT share                                  <= 25% of cells     18.4%                 18.3%                 9.25%
+RVT share after the leakage pass            >= 35% of cells     36.0%                 36.0%                 60.86%
+TT leakage of the cells, before and after   recorded            171.2 to 143.1 uW     143.1 to 143.0 uW     143.0 to 72.3 uW
+Power on the workload, TT (est.)            1.2: goal 53.4 mW   55.00 mW              55.03 mW              53.34 mW
+Cell area                                   1.2: goal 10,001    9,984.9 um^2          10,001.4 um^2         9,781.9 um^2
+ECO cells added, moved (frozen check)       goals 800, 20       ---                   232, 2                ---
+Recovery cells removed, added, moved        goals 3,186,        ---                   ---                   2,827, 12, 4
+                                            500, 20
+DRC, LVS, routing                           clean               clean                 clean                 clean
+Bench, gate level, coverage, mutants        pass                pass; 99.6% lines,    pass; 99.6% lines,    pass; 99.6% lines,
+                                                                28 of 30 mutants      28 of 30 mutants      28 of 30 mutants
+==========================================  ==================  ====================  ====================  ====================
+
+Figures that rest on the SRAMs' typical-only Liberty or on the 2 mW taken for each macro are estimates,
+the power figures among them. Release 1.1's and 1.2's coverage is that of the top bench alone, which is
+what the release bars count. The Vt shares come from the project's own Vt check, and the leakage from the
+leakage pass's report. Power and cell area of releases 1.0 and 1.1 come from runs/signoff.csv, written
+by their recording runs. The ECO's goals on added and moved cells are twice the estimates that its plan
+wrote down before its first layout run. The recovery's goals are its plan's (doc/power_recovery.rst):
+power and cell area must come down, and setup and hold must stay at least 10 and 8 ps.
+
+The RTL of releases 1.0 to 1.2 was frozen at commit f0f3b1b, with the outline above, which the locked limits
+hold as die_area_um2 of at most 22,173 um^2.
+
+Open for all three releases, and not blocking sign-off:
+
+- Hold at FF has 9.6 ps, under the flow's 10 ps aim by the difference between the flow's extraction and
+  sign-off's (8.9 ps in release 1.2, where the flow's own report already left one end at 9.6 ps).
+- The trees are built and balanced on placement estimates and only reported on extracted wires.
+- DRC judges the deck's non-stock rules on random draws of 46 of 228 windows, and LVS traces metal with
+  the SRAMs as black boxes.
+- Four mutants survive (runs/function.rst).
+- The ECO's patch script stops on a changed output port, a new clock gate or a register changed at
+  another pin than D, and has not been tried on new flops behind a clock gate or a changed clock gate
+  enable.
+- For release 1.2 the power rests on the SRAM estimate and meets its goal by 0.06 mW, the AXI output arcs
+  of the slow view stay 18 ps over release 1.0's for a cause not traced, downsizing by slack took only 173
+  cells, and the hold census was not run on the recovered layout (runs/power_recovery.rst).
+
+The collision of a configuration reset with a stream start (the review's case E9), which the top bench
+cannot place, is covered by ``make commit-edge`` on release 1.1's patched RTL since release 2.0's work.

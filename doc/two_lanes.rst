@@ -261,8 +261,21 @@ bench checks and its flow through placement with the floorplan and constraint ch
 Freeze
 ------
 
-After the first full pass the derivative's RTL is frozen, with the commit and the outline (die width and
-height, die area, core, rows and utilization at the start of placement) stated here and in the README. The
-die area then joins the derivative's limits as a goal, and the floorplan check holds the die's width and
-height. Later RTL changes need a reason from a report, a
-review or a failing test.
+After the first full pass the derivative's RTL is frozen, with the commit and the outline stated here and in
+the README. The die area then joins the derivative's limits as a goal, and the floorplan check holds the
+die to 1.6 times its height, which together fix the width and height. Later RTL changes need a reason from
+a report, a review or a failing test.
+
+The derivative's RTL is frozen at commit 288459e, whose eco/two_lanes.patch holds it. The outline comes
+from that RTL's scan netlist through the floorplan script:
+
+=========================  =========================================
+Figure                     Value
+=========================  =========================================
+Die                        247.104 x 154.440 um, 38,162.7 um^2
+Core                       242.784 x 150.120 um, from (2.16, 2.16)
+Rows                       556 of 0.27 um, on the SRAMs' M4 pin grid
+Utilization at placement   52.4% (floorplan check)
+=========================  =========================================
+
+The configuration signoff/dvf_top_two_lanes.toml holds die_area_um2 to at most 38,163 um^2.

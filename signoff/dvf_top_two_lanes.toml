@@ -107,3 +107,10 @@ plusargs = ["+test=merge"]
 # the chip's drop down to the straps is the chip's share of the limit.
 [power]
 workload = "test=workload"
+
+# OUTLINE
+# The outline is frozen with the derivative's RTL (doc/two_lanes.rst, "Freeze"), and the floorplan check
+# holds the die to 1.6 times its height, which together fix the width and height.
+[[goal]]
+figure = "die_area_um2"
+max = 38163
