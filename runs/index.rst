@@ -183,6 +183,37 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 62,113, 62,222, 59,407 standard cells
      - 22,172.8 um^2 die
 
+   * - `two_lanes_trial.rst`_, release 2.0, first placement (P1)
+     - 86420b6
+     - placement and repair
+     - -2.9
+     - -9.0
+     - not repaired
+     - not routed
+     - not routed
+     - 96,019 before scan, 108,174 placed
+     - SLVT 30.3%
+   * - `two_lanes_trial.rst`_, release 2.0, synthesis and repair in LVT first (P3)
+     - 74711d9
+     - GDS after the leakage pass
+     - +22.5 (flow, extracted)
+     - 0
+     - +10.0 (FF, flow)
+     - 3 tracks on 3 edges before repair
+     - 0
+     - 101,543 before scan, 113,005 standard cells
+     - SLVT 20.8% after the leakage pass, TT leakage 311.3 uW
+   * - `two_lanes_trial.rst`_, release 2.0, first full pass (P4)
+     - 288459e
+     - whole sign-off, SIGNOFF FAIL (electrical: scan-enable slew; record), own checks passed
+     - +13.9
+     - 0
+     - +8.5 (FF)
+     - see the record
+     - 0 (stock rules aside)
+     - 107,969 before scan, 115,938 standard cells
+     - die 38,162.7 um^2, SLVT 2.85%, RVT 36.0%
+
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst
 .. _lane_count.rst: lane_count.rst
@@ -190,5 +221,6 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
 .. _first_full_pass.rst: first_full_pass.rst
 .. _closure.rst: closure.rst
 .. _release.rst: release.rst
+.. _two_lanes_trial.rst: two_lanes_trial.rst
 
 function.rst records the bench, coverage and mutant runs.
