@@ -4,7 +4,8 @@ Integration notes
 These notes are for the chip that places nine ``dvf_top`` slices, one per phi sector. The ports and
 registers are specified in doc/interface.rst. Unless a figure names another run, it comes from the
 release sign-off run of commit 66dcaa3, recorded in runs/release.rst. Release 1.1 adds the VTX_LIMIT
-register by an ECO on that layout, and its differences are given in the last section.
+register by an ECO on that layout, and its differences are given in a later section. Release 2.0, the
+two-lane dvf_top_two_lanes on its own outline (doc/two_lanes.rst), is not released and has no views yet.
 
 Outline and pins
 ----------------
