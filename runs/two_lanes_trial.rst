@@ -35,11 +35,8 @@ alone (below). It has 10.3% more cells than the first synthesis, because synthes
 real clock, as the next sections show.
 
 Synthesis reported the clock missed by 124 ps on its layout estimate, and named the merge table's update
-loop as the latest path::
-
-    Note: [FLOW-040] ... the clock of 924 ps is missed by 124 ps, by an estimate of the layout
-    Note: [FLOW-046] the latest path runs from u_merge.u_table.entry_score[40]$_DFF_P_/QN to
-          u_merge.u_table.entry_score[6]$_DFF_P_/D
+loop as the latest path, from u_merge.u_table.entry_score[40] to entry_score[6] (its log is quoted in
+tools/README.rst).
 
 Under a clock that one path cannot reach, synthesis aims at what it can reach, so the whole design was
 built for a period near 1,050 ps. The lane's subtractors came out as ripple chains of full adders. A
