@@ -162,8 +162,9 @@ Block at placement               23%          the aim; repair stops taking SLVT 
 ===============================  ===========  =====================================================
 
 The first placements found one cause behind most of the SLVT. Synthesis builds for the clock that it can
-reach, and the merge table's update loop missed 924 ps by 124 ps on synthesis's layout estimate, so the
-whole block was built for about 1,050 ps. The lanes' subtractors came out as ripple chains of full adders,
+reach, and its latest path missed 924 ps by 162 ps on its layout estimate (the hx divider's last stage,
+and with the dividers split, the merge table's update loop at 124 ps), so the whole block was built for
+1,050 to 1,090 ps. The lanes' subtractors came out as ripple chains of full adders,
 and repair at placement then swapped a third of the block to SLVT: 30.3% of the cells, with the lanes at
 31% and the merge unit at 35%. Splitting the dividers to one quotient bit a stage (10 cycles and 6,900
 registers more) only took the block to 28%, and a radix-4 root stage gained nothing, so both were dropped.

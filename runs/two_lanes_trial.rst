@@ -34,12 +34,11 @@ register. The final RTL holds the reset copies and the merge unit's changes, and
 alone (below). It has 10.3% more cells than the first synthesis, because synthesis now builds for the
 real clock, as the next sections show.
 
-Synthesis reported the clock missed by 124 ps on its layout estimate, and named the merge table's update
-loop as the latest path, from u_merge.u_table.entry_score[40] to entry_score[6] (its log is quoted in
-tools/README.rst).
-
-Under a clock that one path cannot reach, synthesis aims at what it can reach, so the whole design was
-built for a period near 1,050 ps. The lane's subtractors came out as ripple chains of full adders. A
+The first synthesis missed the clock by 162 ps on its layout estimate, with the last stage of the hx
+divider as the latest path. Once the dividers took one bit a stage (P2 below), the merge table's update
+loop was the latest path, from u_merge.u_table.entry_score[40] to entry_score[6], 124 ps short (the log
+lines are in tools/README.rst). Under a clock that one path cannot reach, synthesis aims at what it can
+reach, so the whole design was built for a period of 1,050 to 1,090 ps. The lane's subtractors came out as ripple chains of full adders. A
 placed root stage shows the pattern, five FAx1 carries, six OAI21 and nine FAx1 carries in series, every
 cell in SLVT.
 
