@@ -70,3 +70,9 @@ max = 450
 [[goal]]
 figure = "bench_event_tracks"
 min = 36
+
+# outline fixed at the derivative's RTL freeze: 1.6 times as wide as tall, 52% utilization at the start
+# of placement with the scan netlist; die 247.104 x 154.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 38163

@@ -108,9 +108,22 @@ plusargs = ["+test=merge"]
 [power]
 workload = "test=workload"
 
-# OUTLINE
-# The outline is frozen with the derivative's RTL (doc/two_lanes.rst, "Freeze"), and the floorplan check
-# holds the die to 1.6 times its height, which together fix the width and height.
+# PROJECT MARGINS AND CEILINGS
+# The project's own margins over the limits, kept from release 2.0's first pass: 10 ps of setup at SS
+# and 8 ps of hold at FF. Power and cell area stay at or under that pass's figures through the hold
+# census and the leakage pass.
 [[goal]]
-figure = "die_area_um2"
-max = 38163
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+[[goal]]
+figure = "power_mw"
+max = 90.84
+
+[[goal]]
+figure = "cell_area_um2"
+max = 18215
