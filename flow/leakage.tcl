@@ -62,6 +62,18 @@ report_scenes
 puts [format "start: RVT %.2f %%, LVT %.2f %%, SLVT %.2f %%, typical leakage of the cells %.4g W" \
     [dict get $start_shares R] [dict get $start_shares L] [dict get $start_shares SL] [dict get $start_leakage cells]]
 
+# A build may hold the pass to the slew, capacitance and fanout limits (electrical_guard), and then
+# needs the violations and masters that it starts from.
+set electrical_guard [expr {[info exists electrical_guard] && $electrical_guard}]
+if {$electrical_guard} {
+    set start_violations [electrical_violations]
+    puts "electrical: [dict size $start_violations] violations at the start"
+    set start_masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set start_masters $inst [$inst getMaster]
+    }
+}
+
 # FLOORS
 # A swap may take setup slack down to the reserve and hold slack down to the flow's hold margin,
 # or to where a scene already stood if that was lower.
@@ -311,6 +323,13 @@ foreach threshold $thresholds {
     if {$needed <= 0} break
 }
 
+# ELECTRICAL LIMITS
+# Swaps that break a limit are taken back, since the slack that they were judged on does not see the
+# nets of the test controls.
+if {$electrical_guard} {
+    set electrical_left [electrical_take_back $start_masters $start_violations]
+}
+
 # FINAL TIMING
 # The parasitics are extracted again, although the swaps leave every wire as it was.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
@@ -362,6 +381,10 @@ dict for {name slacks} $end_slacks {
             set failed 1
         }
     }
+}
+if {$electrical_guard && [dict size $electrical_left]} {
+    puts "FAIL: [dict size $electrical_left] new slew, capacitance or fanout violations, first [lindex [dict keys $electrical_left] 0]"
+    set failed 1
 }
 if {[dict get $end_shares R] < $rvt_floor} {
     puts [format "FAIL: RVT at %.2f %% of cells, below %s %%" [dict get $end_shares R] $rvt_floor]

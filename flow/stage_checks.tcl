@@ -72,3 +72,83 @@ proc mean_register_arrival {clock scene} {
     set times [lmap pin [register_clock_pins $clock] { clock_arrival $pin $clock $scene }]
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+
+# SLEW, CAPACITANCE AND FANOUT
+# Every mode holds the test controls by case analysis, so their nets carry no transition and go
+# unchecked. The check lifts that hold in each mode while it runs, and puts back the mode's own
+# set_case_analysis lines after. The result is a dict of violating pins, each with the kinds of limit
+# that it breaks.
+proc electrical_violations {} {
+    set violations {}
+    foreach mode $::timing_modes {
+        set channel [open constraints/$mode.sdc]
+        set holds [regexp -all -inline -line {^set_case_analysis .*$} [read $channel]]
+        close $channel
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        foreach kind {max_slew max_capacitance max_fanout} {
+            with_output_to_variable text [list report_check_types -$kind -violators]
+            foreach line [split $text \n] {
+                if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+(-[0-9.e]+)\s+\(VIOLATED\)} $line -> pin]} {
+                    if {[dict exists $violations $pin] && $kind in [dict get $violations $pin]} continue
+                    dict lappend violations $pin $kind
+                } elseif {[string match *VIOLATED* $line]} {
+                    error "electrical_violations: unread line '$line'"
+                }
+            }
+        }
+        foreach command $holds {
+            eval $command
+        }
+    }
+    set_mode [lindex $::timing_modes 0]
+    return $violations
+}
+
+# The cells to which a violation can be laid: the pin's own cell and the driver of its net.
+proc electrical_suspects {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        return {}
+    }
+    set cells [list [get_cells -of_objects $pin]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            lappend cells [get_cells -of_objects $driver]
+        }
+    }
+    lsort -unique [lmap cell $cells { [ord::get_db_block] findInst [get_full_name $cell] }]
+}
+
+# Cells of a pass that changed master are given their start master back while a violation that was
+# not there at the start lies on them. The start is a dict of instance to master. What is left, and
+# was not there at the start, is returned.
+proc electrical_take_back {start_masters start_violations} {
+    set taken 0
+    while {1} {
+        set new {}
+        dict for {pin kinds} [electrical_violations] {
+            if {![dict exists $start_violations $pin]} {
+                dict set new $pin $kinds
+            }
+        }
+        set progress 0
+        dict for {pin kinds} $new {
+            foreach inst [electrical_suspects $pin] {
+                if {![dict exists $start_masters $inst]} continue
+                set master [dict get $start_masters $inst]
+                if {[$inst getMaster] eq $master} continue
+                set location [$inst getLocation]
+                $inst swapMaster $master
+                $inst setLocation {*}$location
+                incr taken
+                incr progress
+            }
+        }
+        if {!$progress} {
+            puts "electrical: $taken swaps taken back, [dict size $new] new violations left"
+            return $new
+        }
+    }
+}
