@@ -249,6 +249,12 @@ set checkpoints [list \
     $eco_stage $base_build/eco.def \
     "vertex limit patch, 1.1" $::env(BUILD)/vtx_limit.def \
     "ECO on extracted wires, 1.1" $::env(BUILD)/eco.def]
+# A build's census of its own database has no patch and one ECO.
+if {[file normalize $base_build] eq [file normalize $::env(BUILD)]} {
+    set eco_stage "ECO on extracted wires"
+    set checkpoints [lrange $checkpoints 0 7]
+    lappend checkpoints $eco_stage $base_build/eco.def
+}
 
 proc hold_components {file} {
     set names {}

@@ -31,7 +31,7 @@ recovery-stage: $(BUILD)/recovery.odb
 # change to them redoes the stage.
 RECOVERY_SETUP_MARGIN := 13
 RECOVERY_REPAIR_OPTIONS := $(ECO_REPAIR_OPTIONS) -setup_margin $(RECOVERY_SETUP_MARGIN)
-ifeq ($(ECO_FROM),recovery)
+ifeq ($(TOP)$(ECO_FROM),dvf_toprecovery)
 $(BUILD)/repair_options.inputs: FORCE | $(BUILD)
 	@echo '$(RECOVERY_REPAIR_OPTIONS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -108,6 +108,17 @@ foreach net [$block getNets] {
     dict set start_nets [$net getName] [net_pins $net]
 }
 
+# A build may hold the pass to the slew, capacitance and fanout limits (electrical_guard).
+set electrical_guard [expr {[info exists electrical_guard] && $electrical_guard}]
+if {$electrical_guard} {
+    set start_violations [electrical_violations]
+    puts "electrical: [dict size $start_violations] violations at the start"
+    set start_masters {}
+    foreach inst [$block getInsts] {
+        dict set start_masters $inst [$inst getMaster]
+    }
+}
+
 # NETS AND LOADS
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -145,119 +156,130 @@ proc change_master {inst master} {
     return $done
 }
 
-# PORT PATHS
-# The cells on the paths of the data and reset ports keep their Vt and size, so that the hand-off view's
-# port arcs stay where release 1.1 left them, or come back toward release 1.0's where the resets reach
-# the ports.
+# PORT PATHS AND RESETS
+# A build that keeps release 1.1's port arcs (keep_port_arcs, the default) leaves the cells on the
+# port paths as they are and restores the reset nets of release 1.0. Another build swaps those cells too.
+set keep_port_arcs [expr {![info exists keep_port_arcs] || $keep_port_arcs}]
 set port_cells {}
-set data_outputs [lmap port [all_outputs] { expr {[string match scan_* [get_full_name $port]] ? [continue] : $port} }]
-set data_inputs [lmap port [all_inputs -no_clocks] {
-    expr {[regexp {^(scan_|test_mode)} [get_full_name $port]] ? [continue] : $port}
-}]
-foreach cell [concat [get_fanin -to $data_outputs -only_cells] [get_fanout -from $data_inputs -only_cells]] {
-    dict set port_cells [get_full_name $cell] 1
-}
-puts "port paths: [dict size $port_cells] cells keep their Vt"
+set reset_inverter ""
+set new_cells {}
+set reset_line "reset inverter: left to the swaps"
+set reset_load_lines {}
+if {$keep_port_arcs} {
+    # PORT PATHS
+    # The cells on the paths of the data and reset ports keep their Vt and size, so that the hand-off view's
+    # port arcs stay where release 1.1 left them, or come back toward release 1.0's where the resets reach
+    # the ports.
+    set port_cells {}
+    set data_outputs [lmap port [all_outputs] { expr {[string match scan_* [get_full_name $port]] ? [continue] : $port} }]
+    set data_inputs [lmap port [all_inputs -no_clocks] {
+        expr {[regexp {^(scan_|test_mode)} [get_full_name $port]] ? [continue] : $port}
+    }]
+    foreach cell [concat [get_fanin -to $data_outputs -only_cells] [get_fanout -from $data_inputs -only_cells]] {
+        dict set port_cells [get_full_name $cell] 1
+    }
+    puts "port paths: [dict size $port_cells] cells keep their Vt"
 
-# CONFIGURATION RESET
-# The registered configuration reset reaches most of its loads through one inverter, which the vertex
-# limit's registers joined. It gets the smallest size of its Vt whose output slew at the slow corner is
-# no worse than the target. This comes first, because the faster edge takes hold slack from the paths
-# of all its loads, on which the later steps decide.
-set reset_slew_target 100
-proc source_register {port} {
-    set net [[$::block findBTerm $port] getNet]
-    for {set depth 0} {$depth < 20} {incr depth} {
-        set next ""
+    # CONFIGURATION RESET
+    # The registered configuration reset reaches most of its loads through one inverter, which the vertex
+    # limit's registers joined. It gets the smallest size of its Vt whose output slew at the slow corner is
+    # no worse than the target. This comes first, because the faster edge takes hold slack from the paths
+    # of all its loads, on which the later steps decide.
+    set reset_slew_target 100
+    proc source_register {port} {
+        set net [[$::block findBTerm $port] getNet]
+        for {set depth 0} {$depth < 20} {incr depth} {
+            set next ""
+            foreach iterm [loads_of $net] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    return $inst
+                }
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    set next [buffer_output $inst]
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            set net $next
+        }
+        error "recovery: no register behind $port through buffers and inverters"
+    }
+
+    set reset_register [source_register cfg_rst_n]
+    set reset_inverter ""
+    set most 0
+    foreach iterm [loads_of [[$reset_register findITerm QN] getNet]] {
+        set inst [$iterm getInst]
+        if {![string match INV* [[$inst getMaster] getName]]} continue
+        set count [llength [loads_of [[$inst findITerm Y] getNet]]]
+        if {$count > $most} {
+            set reset_inverter $inst
+            set most $count
+        }
+    }
+    if {$reset_inverter eq ""} {
+        error "recovery: no inverter on the output of [$reset_register getName]"
+    }
+    set reset_master [[$reset_inverter getMaster] getName]
+    regexp {^INVx[0-9]+(_ASAP7_75t_\w+)$} $reset_master -> reset_vt
+    set reset_pin [get_pins [$reset_inverter getName]/Y]
+    # The worst slew over the scenes is the slow corner's.
+    proc slow_slew {pin} {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "slow_slew: no slew at [get_full_name $pin]"
+        }
+        return $slew
+    }
+    set reset_slew_before [slow_slew $reset_pin]
+    foreach size {2 3 4 5} {
+        set master [$db findMaster INVx${size}${reset_vt}]
+        if {$master eq "NULL"} continue
+        change_master $reset_inverter $master
+        if {[slow_slew $reset_pin] <= $reset_slew_target} break
+    }
+    set reset_slew_after [slow_slew $reset_pin]
+    set reset_line [format "%s: %s with %d loads to %s, slew at SS %.1f -> %.1f ps" [$reset_inverter getName] \
+        $reset_master $most [[$reset_inverter getMaster] getName] $reset_slew_before $reset_slew_after]
+    puts $reset_line
+
+    # RESET LOADS
+    # The vertex limit's patch also joined loads of its own to both registers' outputs, whose nets lead to
+    # the ready, valid and response ports. Every load there but the buffers, the inverters and the cells of
+    # the port paths goes behind one buffer beside the register, so that those nets carry what they carried
+    # in release 1.0.
+    set reset_buffer_master BUFx2_ASAP7_75t_R
+    set dbu [[$db getTech] getDbUnitsPerMicron]
+    set new_cells {}
+    set reset_load_lines {}
+    foreach port {core_rst_n cfg_rst_n} {
+        set register [source_register $port]
+        set net [[$register findITerm QN] getNet]
+        set pins {}
+        set moved_iterms {}
+        set load_count [llength [loads_of $net]]
         foreach iterm [loads_of $net] {
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential]} {
-                return $inst
-            }
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                set next [buffer_output $inst]
-            }
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [dict exists $port_cells [string map {\\ {}} [$inst getName]]]} continue
+            lappend pins [sta::find_pin [$iterm getName]]
+            lappend moved_iterms $iterm
         }
-        if {$next eq ""} {
-            break
-        }
-        set net $next
+        if {![llength $pins]} continue
+        lassign [$register getLocation] x y
+        insert_buffer -buffer_cell $reset_buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${port}_load_buffer -net_name ${port}_loads
+        # The command numbers the name that it is given.
+        set buffer [[driver_of [[lindex $moved_iterms 0] getNet]] getInst]
+        lappend new_cells [$buffer getName]
+        lappend reset_load_lines [format "%s: %d of %d loads of %s behind %s" $port [llength $pins] \
+            $load_count [string map {\\ {}} [$register getName]] [$buffer getName]]
     }
-    error "recovery: no register behind $port through buffers and inverters"
-}
-
-set reset_register [source_register cfg_rst_n]
-set reset_inverter ""
-set most 0
-foreach iterm [loads_of [[$reset_register findITerm QN] getNet]] {
-    set inst [$iterm getInst]
-    if {![string match INV* [[$inst getMaster] getName]]} continue
-    set count [llength [loads_of [[$inst findITerm Y] getNet]]]
-    if {$count > $most} {
-        set reset_inverter $inst
-        set most $count
+    foreach line $reset_load_lines {
+        puts $line
     }
-}
-if {$reset_inverter eq ""} {
-    error "recovery: no inverter on the output of [$reset_register getName]"
-}
-set reset_master [[$reset_inverter getMaster] getName]
-regexp {^INVx[0-9]+(_ASAP7_75t_\w+)$} $reset_master -> reset_vt
-set reset_pin [get_pins [$reset_inverter getName]/Y]
-# The worst slew over the scenes is the slow corner's.
-proc slow_slew {pin} {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew]} {
-        error "slow_slew: no slew at [get_full_name $pin]"
-    }
-    return $slew
-}
-set reset_slew_before [slow_slew $reset_pin]
-foreach size {2 3 4 5} {
-    set master [$db findMaster INVx${size}${reset_vt}]
-    if {$master eq "NULL"} continue
-    change_master $reset_inverter $master
-    if {[slow_slew $reset_pin] <= $reset_slew_target} break
-}
-set reset_slew_after [slow_slew $reset_pin]
-set reset_line [format "%s: %s with %d loads to %s, slew at SS %.1f -> %.1f ps" [$reset_inverter getName] \
-    $reset_master $most [[$reset_inverter getMaster] getName] $reset_slew_before $reset_slew_after]
-puts $reset_line
-
-# RESET LOADS
-# The vertex limit's patch also joined loads of its own to both registers' outputs, whose nets lead to
-# the ready, valid and response ports. Every load there but the buffers, the inverters and the cells of
-# the port paths goes behind one buffer beside the register, so that those nets carry what they carried
-# in release 1.0.
-set reset_buffer_master BUFx2_ASAP7_75t_R
-set dbu [[$db getTech] getDbUnitsPerMicron]
-set new_cells {}
-set reset_load_lines {}
-foreach port {core_rst_n cfg_rst_n} {
-    set register [source_register $port]
-    set net [[$register findITerm QN] getNet]
-    set pins {}
-    set moved_iterms {}
-    set load_count [llength [loads_of $net]]
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [dict exists $port_cells [string map {\\ {}} [$inst getName]]]} continue
-        lappend pins [sta::find_pin [$iterm getName]]
-        lappend moved_iterms $iterm
-    }
-    if {![llength $pins]} continue
-    lassign [$register getLocation] x y
-    insert_buffer -buffer_cell $reset_buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${port}_load_buffer -net_name ${port}_loads
-    # The command numbers the name that it is given.
-    set buffer [[driver_of [[lindex $moved_iterms 0] getNet]] getInst]
-    lappend new_cells [$buffer getName]
-    lappend reset_load_lines [format "%s: %d of %d loads of %s behind %s" $port [llength $pins] \
-        $load_count [string map {\\ {}} [$register getName]] [$buffer getName]]
-}
-foreach line $reset_load_lines {
-    puts $line
 }
 
 # FLOORS
@@ -688,6 +710,16 @@ foreach inst $removed_buffers {
         odb::dbWire_destroy $wire
     }
     odb::dbNet_destroy $output
+}
+
+# ELECTRICAL LIMITS
+# Swaps and downsizing that break a limit are taken back before legalization, so that a cell given its
+# wider master back is legalized with the rest.
+if {$electrical_guard} {
+    set electrical_left [electrical_take_back $start_masters $start_violations]
+    if {[dict size $electrical_left]} {
+        error "recovery: [dict size $electrical_left] new slew, capacitance or fanout violations, first [lindex [dict keys $electrical_left] 0]"
+    }
 }
 
 # LEGALIZATION
