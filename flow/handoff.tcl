@@ -1,5 +1,6 @@
 source flow/settings.tcl
 
+set top $::env(TOP)
 set handoff $::env(BUILD)/handoff
 set work $::env(BUILD)/handoff_work
 
@@ -11,7 +12,7 @@ switch $::env(HANDOFF_STEP) {
 
         # ABSTRACT
         # Every layer that the block uses is closed over its whole area, since the top routes only on M8 and M9.
-        write_abstract_lef -bloat_occupied_layers $handoff/dvf_top.lef
+        write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
 
         # CONSTRAINTS BY MODE
         # The constraints are written as the session resolved them, with the reference registers of
@@ -22,7 +23,7 @@ switch $::env(HANDOFF_STEP) {
             set source [open $work/$mode.sdc]
             set lines [split [read $source] \n]
             close $source
-            set output [open $handoff/dvf_top_$mode.sdc w]
+            set output [open $handoff/${top}_$mode.sdc w]
             foreach line $lines {
                 puts $output [regsub {^(set_driving_cell) -library \S+} $line {\1}]
             }
@@ -33,7 +34,7 @@ switch $::env(HANDOFF_STEP) {
         # model would count the driver into every arc.
         foreach mode {func shift} {
             set output [open $work/view_$mode.sdc w]
-            foreach line [split [exec cat $handoff/dvf_top_$mode.sdc] \n] {
+            foreach line [split [exec cat $handoff/${top}_$mode.sdc] \n] {
                 if {![string match set_driving_cell* $line]} {
                     puts $output $line
                 }
@@ -55,15 +56,15 @@ switch $::env(HANDOFF_STEP) {
 
         # The platform's rules hold one process corner, so the wires of every corner are the same.
         # The shift view reads the file that the functional session of its corner wrote.
-        set spef [expr {$corner eq "tt" ? "$work" : "$handoff"}]/dvf_top_$corner.spef
+        set spef [expr {$corner eq "tt" ? "$work" : "$handoff"}]/${top}_$corner.spef
         if {$mode eq "func"} {
             extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
             write_spef $spef
         }
         read_spef $spef
         report_checks -path_delay min_max -digits 1
-        set library [expr {$mode eq "func" ? "dvf_top_$corner" : "dvf_top_${mode}_$corner"}]
-        write_timing_model -library_name $library -cell_name dvf_top $work/$library.lib
+        set library [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+        write_timing_model -library_name $library -cell_name $top $work/$library.lib
 
         # MODE AND CORNER IN THE VIEW
         # The held ports are read from the constraints, and the periods from the session.
@@ -75,7 +76,7 @@ switch $::env(HANDOFF_STEP) {
         foreach clock {core_clk cfg_clk} {
             lappend settings [format "%s %g ps" $clock [get_property [get_clocks $clock] period]]
         }
-        set comment "dvf_top, $mode mode only ([join $settings {, }]), [string toupper $corner] corner"
+        set comment "$top, $mode mode only ([join $settings {, }]), [string toupper $corner] corner"
         puts "view: $library.lib, $comment"
         set source [open $work/$library.lib]
         set text [read $source]
@@ -91,14 +92,14 @@ switch $::env(HANDOFF_STEP) {
     lef_check {
         # ABSTRACT READ BACK
         read_lef $lef_dir/asap7_tech_1x_201209.lef
-        read_lef $handoff/dvf_top.lef
-        set master [[ord::get_db] findMaster dvf_top]
+        read_lef $handoff/$top.lef
+        set master [[ord::get_db] findMaster $top]
         if {$master eq "NULL" || ![$master isBlock]} {
-            error "handoff: the abstract has no block dvf_top"
+            error "handoff: the abstract has no block $top"
         }
-        set ports [regexp -inline -line {^PINS (\d+) ;} [exec cat $::env(BUILD)/leakage/dvf_top.def]]
+        set ports [regexp -inline -line {^PINS (\d+) ;} [exec cat $::env(BUILD)/leakage/$top.def]]
         set pins [llength [$master getMTerms]]
-        puts [format "lef: dvf_top %.3f x %.3f um, %d pins, %d ports in the DEF" \
+        puts [format "lef: $top %.3f x %.3f um, %d pins, %d ports in the DEF" \
             [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] $pins [lindex $ports 1]]
         if {$pins != [lindex $ports 1]} {
             error "handoff: the abstract has $pins pins for [lindex $ports 1] ports"
@@ -122,8 +123,8 @@ switch $::env(HANDOFF_STEP) {
                     break
                 }
             }
-            set cell [get_lib_cells $library/dvf_top]
-            set pins [llength [get_lib_pins $library/dvf_top/*]]
+            set cell [get_lib_cells $library/$top]
+            set pins [llength [get_lib_pins $library/$top/*]]
 
             # The tree's own arcs have no related pin.
             set arcs {}
@@ -139,7 +140,7 @@ switch $::env(HANDOFF_STEP) {
                 puts "FAIL $library: no timing arcs"
                 incr failures
             }
-            if {![string match dvf_top_shift_* $library]} continue
+            if {![string match ${top}_shift_* $library]} continue
 
             set chains 0
             for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -171,9 +172,9 @@ switch $::env(HANDOFF_STEP) {
         foreach file $::env(LIBERTY) {
             read_liberty [string map [list _SS_ _[string toupper $corner]_] $file]
         }
-        read_verilog $handoff/dvf_top.v
-        link_design dvf_top
-        read_spef $handoff/dvf_top_$corner.spef
+        read_verilog $handoff/$top.v
+        link_design $top
+        read_spef $handoff/${top}_$corner.spef
 
         # A driver whose net has no load gets no wire from the router, and so no parasitics.
         with_output_to_variable report {report_parasitic_annotation -report_unannotated}
@@ -189,21 +190,21 @@ switch $::env(HANDOFF_STEP) {
                 lappend missing [string trim $line]
             }
         }
-        puts "spef: dvf_top_$corner.spef, [llength [get_nets *]] nets, $unloaded drivers without a load\
+        puts "spef: ${top}_$corner.spef, [llength [get_nets *]] nets, $unloaded drivers without a load\
             and [llength $missing] others without parasitics"
         if {[llength $missing]} {
             puts [join [lrange $missing 0 19] \n]
-            error "handoff: dvf_top_$corner.spef leaves nets without parasitics"
+            error "handoff: ${top}_$corner.spef leaves nets without parasitics"
         }
 
         # CONSTRAINTS READ BACK
         # The functional file times the delivered netlist and parasitics, for comparison with the
         # layout tool's own figures. The test modes are read on top of it only to find errors.
-        read_sdc $handoff/dvf_top_func.sdc
+        read_sdc $handoff/${top}_func.sdc
         puts [format "sta: func at %s, setup wns %.1f ps, hold wns %.1f ps" $corner \
             [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
         foreach mode {shift capture} {
-            read_sdc $handoff/dvf_top_$mode.sdc
+            read_sdc $handoff/${top}_$mode.sdc
         }
     }
 
