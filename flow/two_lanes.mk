@@ -88,6 +88,30 @@ $(BUILD)/leakage.odb: private export LEAKAGE_SLVT_TO_LVT = 1
 $(BUILD)/leakage.odb: $(BUILD)/leakage_options.inputs
 endif
 
+# HOLD BUFFERS, SWAPS AND DOWNSIZING
+# As for release 1.2, the derivative's recovery pass runs on its database after the leakage pass, in a
+# build folder of its own, and the eco, finish and leakage stages follow there. The pass swaps the cells
+# on the port paths too, because no earlier view of the derivative's ports has to be kept. Its final
+# database is the derivative's release.
+TWO_REC_BUILD ?= $(TWO_BUILD)_recovery
+TWO_REC_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(TWO_REC_BUILD) BASE_BUILD=$(TWO_BUILD) ECO_FROM=recovery \
+	RTL='$(TWO_RTL)' TB=$(TWO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' \
+	BUILD_SETTINGS=flow/two_lanes.tcl SYNTH_STAGES=$(TWO_BUILD)/synth/stages
+.PHONY: two-lanes-recovery two-lanes-hold-census two-lanes-handoff
+two-lanes-recovery: two-lanes
+	$(TWO_REC_MAKE) leakage recovery-equivalence
+
+# The census of the hold buffers in the derivative's database before the pass.
+two-lanes-hold-census: two-lanes
+	$(TWO_MAKE) hold-census CENSUS_BUILD=$(TWO_BUILD)
+
+two-lanes-handoff: two-lanes-recovery
+	$(TWO_REC_MAKE) handoff-views
+
+ifeq ($(TOP)$(ECO_FROM),$(TWO_TOP)recovery)
+$(BUILD)/eco.odb: private LIBERTY = $(ALL_VT_LIBERTY)
+endif
+
 # MERGE UNIT ALONE
 # The merge unit at two lanes, synthesized with LVT cells only against the block's uncertainty and derate,
 # must meet 924 ps before the derivative's RTL freeze. Synthesis trades all spare time for area at the
