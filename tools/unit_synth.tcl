@@ -25,6 +25,10 @@ read_rtl -top $top {*}$sources
 if {[info exists ::env(UNIT_PERIOD)]} {
     set core_period $::env(UNIT_PERIOD)
 }
+# UNIT_INPUT_DELAY, in ps, replaces the input delay that the constraints estimate.
+if {[info exists ::env(UNIT_INPUT_DELAY)]} {
+    set unit_input_delay $::env(UNIT_INPUT_DELAY)
+}
 read_sdc $constraints
 
 synthesize -effort high -stages $out/stages
