@@ -240,12 +240,12 @@ ci-two-lanes-layout:
 SIGNOFF_JOBS ?= 8
 # The two-lane derivative is twice release 1.x's size, so fewer of its checks run at once, within memory.
 TWO_SIGNOFF_JOBS ?= 3
-STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD) $(TWO_BUILD),$(build)/signoff.status $(build)/checks.status)
+STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD) $(TWO_REC_BUILD),$(build)/signoff.status $(build)/checks.status)
 SIGNOFF_CPUS ?= 4-11
 OWN_CHECKS := checks clock-report final-report layout-check
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) ECO_FROM=vtx_limit RTL='$(ECO_RTL)' \
 	TB=$(ECO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset'
-signoff: leakage eco-vtx-limit power-recovery two-lanes
+signoff: leakage eco-vtx-limit power-recovery two-lanes-recovery
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP); \
 		echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(LEAKAGE)/$(TOP).v VT_DESIGN=$(BUILD)/leakage.odb VT_STAGE=leakage; \
@@ -259,8 +259,8 @@ signoff: leakage eco-vtx-limit power-recovery two-lanes
 	$(REC_MAKE) -k $(OWN_CHECKS) recovery-leakage CHECK_NETLIST=$(REC_BUILD)/leakage/$(TOP).v VT_DESIGN=$(REC_BUILD)/leakage.odb \
 		VT_STAGE=leakage; checks=$$?; $(MAKE) --no-print-directory recovery-frozen; echo $$(( checks | $$? )) > $(REC_BUILD)/checks.status
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TWO_TOP).toml -j $(TWO_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TWO_TOP); \
-		echo $$? > $(TWO_BUILD)/signoff.status
-	$(MAKE) --no-print-directory -k two-lanes-checks; echo $$? > $(TWO_BUILD)/checks.status
+		echo $$? > $(TWO_REC_BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k two-lanes-checks; echo $$? > $(TWO_REC_BUILD)/checks.status
 	@for file in $(STATUS_FILES); do echo "$$file: $$(cat $$file)"; done
 	exit $$(cat $(STATUS_FILES) | sort -n | tail -1)
 
@@ -312,7 +312,7 @@ vtx-limit-frozen: eco-vtx-limit
 	diff signoff/$(TOP)_vtx_limit.frozen.toml $(ECO_BUILD)/frozen_except.toml
 
 # The hand-off views of every release.
-handoff: handoff-views eco-vtx-limit power-recovery
+handoff: handoff-views eco-vtx-limit power-recovery two-lanes-handoff
 	$(ECO_MAKE) handoff-views
 	$(REC_MAKE) handoff-views
 

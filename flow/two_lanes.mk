@@ -52,8 +52,8 @@ two-lanes-early: two-lanes-src
 		--out $(SIGNOFF_OUT)/ci-early-two-lanes
 
 # The project's own checks on the routed netlist and database after the leakage pass.
-two-lanes-checks: two-lanes
-	$(TWO_MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(TWO_BUILD)/leakage/$(TWO_TOP).v VT_DESIGN=$(TWO_BUILD)/leakage.odb \
+two-lanes-checks: two-lanes-recovery
+	$(TWO_REC_MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(TWO_REC_BUILD)/leakage/$(TWO_TOP).v VT_DESIGN=$(TWO_REC_BUILD)/leakage.odb \
 		VT_STAGE=leakage
 
 # SYNTHESIS AND REPAIR OPTIONS
@@ -118,10 +118,12 @@ endif
 # clock that it is given, which left -18.9 ps at 924 ps, so the unit is built and checked at 900 ps and
 # keeps 24 ps in hand at the block's clock. The bad input is a period of 700 ps.
 MERGE_UNIT_PERIOD ?= 900
+MERGE_INPUT_DELAY ?= 150
 MERGE_SYNTH_DIR ?= $(TWO_BUILD)/merge_synth
 MERGE_UNIT_SOURCES = $(addprefix $(TWO_SRC)/rtl/,dvf_pkg.sv dvf_merge_compare.sv dvf_merge_table.sv dvf_merge_emit.sv \
 	dvf_merge_sort.sv)
 two-lanes-merge-synth: private export UNIT_PERIOD = $(MERGE_UNIT_PERIOD)
+two-lanes-merge-synth: private export UNIT_INPUT_DELAY = $(MERGE_INPUT_DELAY)
 two-lanes-merge-synth: two-lanes-src
 	$(call unit_synthesis,$(MERGE_SYNTH_DIR),dvf_merge_sort,NUM_LANES=2,constraints/units/merge_sort.sdc,$(MERGE_UNIT_SOURCES))
 
@@ -129,6 +131,15 @@ two-lanes-merge-synth-case: two-lanes-src
 	! $(MAKE) --no-print-directory two-lanes-merge-synth MERGE_UNIT_PERIOD=700 MERGE_SYNTH_DIR=$(TWO_BUILD)/merge_synth_case \
 		> $(TWO_BUILD)/merge_synth_case.log 2>&1
 	grep 'negative or missing worst slack' $(TWO_BUILD)/merge_synth_case.log
+
+# The arrival at the merge unit's inputs in the derivative's final database at SS, less the clock tree's
+# latency at the unit, which stands in for the unit's estimated input delay (MERGE_INPUT_DELAY).
+.PHONY: two-lanes-merge-inputs
+two-lanes-merge-inputs: two-lanes-recovery
+	$(TWO_REC_MAKE) $(TWO_REC_BUILD)/leakage.odb
+	BUILD=$(TWO_REC_BUILD) LIBERTY='$(ALL_VT_LIBERTY)' $(LAYOUT) flow/merge_inputs.tcl > $(TWO_REC_BUILD)/merge_inputs.log 2>&1 \
+		|| { tail -5 $(TWO_REC_BUILD)/merge_inputs.log; exit 1; }
+	grep '^merge inputs:' $(TWO_REC_BUILD)/merge_inputs.log
 
 # SLVT BY UNIT
 # Cells and SLVT cells of the synthesis and of the placed design, by unit, for the record.
@@ -138,11 +149,11 @@ two-lanes-vt-by-unit: two-lanes-place
 	python3 flow/vt_by_unit.py $(TWO_BUILD)/checks/place_repair.v
 
 # PICTURE
-# The derivative's routed layout after the leakage pass, cut to 64 colours.
-$(eval $(call inputs,picture_two_lanes,flow/picture.tcl $(TWO_BUILD)/leakage/$(TWO_TOP).def,$(TWO_BUILD)/leakage/$(TWO_TOP).def))
+# The derivative's routed layout after the recovery pass, cut to 64 colours.
+$(eval $(call inputs,picture_two_lanes,flow/picture.tcl $(TWO_REC_BUILD)/leakage/$(TWO_TOP).def,$(TWO_REC_BUILD)/leakage/$(TWO_TOP).def))
 doc/layout_two_lanes.png: $(BUILD)/picture_two_lanes.inputs
-	QT_QPA_PLATFORM=offscreen PICTURE=$(TWO_BUILD)/layout.png DEF=$(TWO_BUILD)/leakage/$(TWO_TOP).def $(PIN) \
-		openroad -no_splash -exit flow/picture.tcl > $(TWO_BUILD)/picture.log 2>&1
-	convert $(TWO_BUILD)/layout.png -colors 64 PNG8:$@
+	QT_QPA_PLATFORM=offscreen PICTURE=$(TWO_REC_BUILD)/layout.png DEF=$(TWO_REC_BUILD)/leakage/$(TWO_TOP).def $(PIN) \
+		openroad -no_splash -exit flow/picture.tcl > $(TWO_REC_BUILD)/picture.log 2>&1
+	convert $(TWO_REC_BUILD)/layout.png -colors 64 PNG8:$@
 
 two-lanes-picture: doc/layout_two_lanes.png

@@ -3,13 +3,13 @@ design = "build/dvf_top_two_lanes/src/design.json"
 patience = 4
 
 # RELEASE 2.0
-# The two-lane derivative. The design is the patched copy of the sources, whose cases the copy's own
-# generator writes at two lanes.
+# The two-lane derivative after its recovery pass. The design is the patched copy of the sources,
+# whose cases the copy's own generator writes at two lanes.
 
 [files]
 synth = "build/dvf_top_two_lanes/synth/dvf_top_two_lanes.v"
-def = "build/dvf_top_two_lanes/leakage/dvf_top_two_lanes.def"
-gds = "build/dvf_top_two_lanes/leakage/dvf_top_two_lanes.gds"
+def = "build/dvf_top_two_lanes_recovery/leakage/dvf_top_two_lanes.def"
+gds = "build/dvf_top_two_lanes_recovery/leakage/dvf_top_two_lanes.gds"
 
 # MODES
 [[mode]]

@@ -17,9 +17,13 @@ set_timing_derate -late 1.05 -net_delay
 # Every input comes from a register in the lanes or in control (candidate, end marker, shadows, reset).
 # The delay is that register's clock-to-output at SS (about 70 ps with a few loads) plus a buffered
 # wire from the lane stripes to the east band.
+# A synthesis script may set unit_input_delay to the arrival read in the routed block.
+if {![info exists unit_input_delay]} {
+    set unit_input_delay 150
+}
 set unit_inputs [get_ports {rst candidate* end_* shadow*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $unit_inputs
-set_input_delay -clock core_clk -max 150 $unit_inputs
+set_input_delay -clock core_clk -max $unit_input_delay $unit_inputs
 set_input_delay -clock core_clk -min 0 $unit_inputs
 
 # OUTPUTS
