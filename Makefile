@@ -62,7 +62,7 @@ $(eval $(call stage,scan_swap,$(BUILD)/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan_swap.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,$(SDC)))
 $(eval $(call stage,scan_stitch,$(BUILD)/place.odb))
-$(eval $(call stage,place_repair,$(BUILD)/scan_stitch.odb,$(SDC)))
+$(eval $(call stage,place_repair,$(BUILD)/scan_stitch.odb,$(SDC) flow/stage_checks.tcl))
 
 # CLOCK TREE, ROUTING AND FILL
 # The router takes eight threads on cores of its own. The command is expanded when the recipe runs, so

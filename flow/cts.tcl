@@ -66,7 +66,9 @@ repair_design
 # A build can narrow the repair through REPAIR_OPTIONS, so that it leaves endpoints that already meet
 # the margins as they are.
 set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : {}}]
+set guard [electrical_guard_start $timing_modes]
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
+electrical_guard_end $guard
 detailed_placement
 optimize_mirroring
 check_placement

@@ -90,7 +90,9 @@ repair_design
 # A later change can narrow the repair through REPAIR_OPTIONS, so that it leaves endpoints that already
 # meet the margins as they are.
 set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : {}}]
+set guard [electrical_guard_start $timing_modes]
 repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin {*}$repair_options
+electrical_guard_end $guard
 
 # Cells that kept their master and place are locked, so that legalization moves only new and resized ones.
 set locked {}

@@ -23,7 +23,9 @@ repair_design
 # A build can narrow the repair through REPAIR_OPTIONS, so that it leaves endpoints that already meet
 # the margins as they are.
 set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : {}}]
+set guard [electrical_guard_start $timing_modes]
 repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin {*}$repair_options
+electrical_guard_end $guard
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -66,7 +66,7 @@ puts [format "start: RVT %.2f %%, LVT %.2f %%, SLVT %.2f %%, typical leakage of 
 # needs the violations and masters that it starts from.
 set electrical_guard [expr {[info exists electrical_guard] && $electrical_guard}]
 if {$electrical_guard} {
-    set start_violations [electrical_violations]
+    set start_violations [electrical_violations $timing_modes]
     puts "electrical: [dict size $start_violations] violations at the start"
     set start_masters {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -327,7 +327,7 @@ foreach threshold $thresholds {
 # Swaps that break a limit are taken back, since the slack that they were judged on does not see the
 # nets of the test controls.
 if {$electrical_guard} {
-    set electrical_left [electrical_take_back $start_masters $start_violations]
+    set electrical_left [electrical_take_back $start_masters $start_violations $timing_modes]
 }
 
 # FINAL TIMING

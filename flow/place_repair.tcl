@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/stage_checks.tcl
 
 read_db $::env(BUILD)/scan_stitch.odb
 source flow/libraries.tcl
@@ -48,10 +49,14 @@ if {[info exists repair_lvt_first] && $repair_lvt_first} {
         }
     }
     set_dont_use $slvt_cells
+    set guard [electrical_guard_start]
     repair_timing -setup
+    electrical_guard_end $guard
     unset_dont_use $slvt_cells
 }
+set guard [electrical_guard_start]
 repair_timing -setup
+electrical_guard_end $guard
 
 detailed_placement
 optimize_mirroring

@@ -111,7 +111,7 @@ foreach net [$block getNets] {
 # A build may hold the pass to the slew, capacitance and fanout limits (electrical_guard).
 set electrical_guard [expr {[info exists electrical_guard] && $electrical_guard}]
 if {$electrical_guard} {
-    set start_violations [electrical_violations]
+    set start_violations [electrical_violations $timing_modes]
     puts "electrical: [dict size $start_violations] violations at the start"
     set start_masters {}
     foreach inst [$block getInsts] {
@@ -716,7 +716,7 @@ foreach inst $removed_buffers {
 # Swaps and downsizing that break a limit are taken back before legalization, so that a cell given its
 # wider master back is legalized with the rest.
 if {$electrical_guard} {
-    set electrical_left [electrical_take_back $start_masters $start_violations]
+    set electrical_left [electrical_take_back $start_masters $start_violations $timing_modes]
     if {[dict size $electrical_left]} {
         error "recovery: [dict size $electrical_left] new slew, capacitance or fanout violations, first [lindex [dict keys $electrical_left] 0]"
     }

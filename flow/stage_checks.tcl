@@ -78,13 +78,16 @@ proc mean_register_arrival {clock scene} {
 # unchecked. The check lifts that hold in each mode while it runs, and puts back the mode's own
 # set_case_analysis lines after. The result is a dict of violating pins, each with the kinds of limit
 # that it breaks.
-proc electrical_violations {} {
+# A session with scenes names its modes, and one without them has read the functional constraints alone.
+proc electrical_violations {{modes {}}} {
     set violations {}
-    foreach mode $::timing_modes {
+    foreach mode [expr {[llength $modes] ? $modes : {func}}] {
         set channel [open constraints/$mode.sdc]
         set holds [regexp -all -inline -line {^set_case_analysis .*$} [read $channel]]
         close $channel
-        set_mode $mode
+        if {[llength $modes]} {
+            set_mode $mode
+        }
         unset_case_analysis [get_ports {scan_en test_mode}]
         foreach kind {max_slew max_capacitance max_fanout} {
             with_output_to_variable text [list report_check_types -$kind -violators]
@@ -101,7 +104,9 @@ proc electrical_violations {} {
             eval $command
         }
     }
-    set_mode [lindex $::timing_modes 0]
+    if {[llength $modes]} {
+        set_mode [lindex $modes 0]
+    }
     return $violations
 }
 
@@ -124,11 +129,11 @@ proc electrical_suspects {pin_name} {
 # Cells of a pass that changed master are given their start master back while a violation that was
 # not there at the start lies on them. The start is a dict of instance to master. What is left, and
 # was not there at the start, is returned.
-proc electrical_take_back {start_masters start_violations} {
+proc electrical_take_back {start_masters start_violations {modes {}}} {
     set taken 0
     while {1} {
         set new {}
-        dict for {pin kinds} [electrical_violations] {
+        dict for {pin kinds} [electrical_violations $modes] {
             if {![dict exists $start_violations $pin]} {
                 dict set new $pin $kinds
             }
@@ -150,5 +155,32 @@ proc electrical_take_back {start_masters start_violations} {
             puts "electrical: $taken swaps taken back, [dict size $new] new violations left"
             return $new
         }
+    }
+}
+
+# REPAIR UNDER THE GUARD
+# A build with electrical_guard wraps each repair in these two calls, so that a resize by repair that
+# breaks a limit is given back before legalization. The start is empty without the guard.
+proc electrical_guard_start {{modes {}}} {
+    if {![info exists ::electrical_guard] || !$::electrical_guard} {
+        return {}
+    }
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters $inst [$inst getMaster]
+    }
+    set violations [electrical_violations $modes]
+    puts "electrical: [dict size $violations] violations before repair"
+    list $masters $violations $modes
+}
+
+proc electrical_guard_end {start} {
+    if {![llength $start]} {
+        return
+    }
+    lassign $start masters violations modes
+    set left [electrical_take_back $masters $violations $modes]
+    foreach pin [lrange [dict keys $left] 0 19] {
+        puts "electrical: left after repair $pin [dict get $left $pin]"
     }
 }
