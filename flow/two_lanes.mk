@@ -101,6 +101,14 @@ TWO_REC_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(TWO_REC_BUILD
 two-lanes-recovery: two-lanes
 	$(TWO_REC_MAKE) leakage recovery-equivalence
 
+# The bad input that the electrical guard must see: the scan-enable port's buffers weakened to BUFx2 in
+# RVT on the final database, as repair and the leakage pass left two of them in the first full pass.
+.PHONY: two-lanes-electrical-case
+two-lanes-electrical-case: two-lanes-recovery
+	BUILD=$(TWO_REC_BUILD) LIBERTY='$(ALL_VT_LIBERTY)' $(LAYOUT) tests/cases/weak_scan_enable.tcl \
+		> $(TWO_REC_BUILD)/electrical_case.log 2>&1 || { tail -3 $(TWO_REC_BUILD)/electrical_case.log; exit 1; }
+	grep '^electrical case:' $(TWO_REC_BUILD)/electrical_case.log
+
 # The census of the hold buffers in the derivative's database before the pass.
 two-lanes-hold-census: two-lanes
 	$(TWO_MAKE) hold-census CENSUS_BUILD=$(TWO_BUILD)
