@@ -279,7 +279,8 @@ Release 2.0 two lanes
 
 The derivative's plan (doc/two_lanes.rst) was read before its first layout run. T1 to T5 were found in an
 earlier draft of the derivative's architecture, and its text already carries their fixes. R1 to R10 come
-from a reviewer who had no part in the plan and was given only the requirements and the plan.
+from a reviewer who had no part in the plan and was given only the requirements and the plan. C1 is a
+finding of the closure itself (runs/release_2_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +391,13 @@ from a reviewer who had no part in the plan and was given only the requirements 
      - The die area becomes a goal and the floorplan check holds the width and height. The generator
        and its seeds are committed, and it writes the cases into the copy's tests/cases/.
      - The floorplan check at the freeze; the copy rule of flow/two_lanes.mk.
+   * - C1
+     - The flow's modes hold scan_en and test_mode by case analysis, so their nets carry no transition
+       and the flow saw none of the 53 scan-enable pins that sign-off found over the slew limit (worst
+       386.2 ps against 320). Repair had sized two of the tree's buffers down and the leakage pass swapped
+       them to RVT, on slack alone.
+     - high
+     - The tree's buffers stay as repair_design sizes them at placement. Every later repair and swap is
+       checked with the test controls free in each mode, and a resize or swap that breaks a slew,
+       capacitance or fanout limit is given back.
+     - make two-lanes-electrical-case; the electrical check of release 2.0's sign-off runs.

@@ -36,7 +36,10 @@ never stand beside the locked ones of release 1.x.
 The layout runs through the same stage scripts as release 1.0. Three changes to them were needed, and each
 keeps release 1.x's behaviour: the top module's name comes from the build, settings.tcl reads a settings
 file of the build's own last (flow/two_lanes.tcl, empty for release 1.x), and the stages take the build's
-repair options. The derivative's settings file and repair options are inputs of its own stages only. We
+repair options. The second part added options of the same kind, each off for release 1.x: the scan-enable
+tree kept from later sizing, the electrical guard on repair and on the swaps, and a recovery pass that
+swaps the port paths too. The derivative's settings file and repair options are inputs of its own stages
+only. We
 show that release 1.x is untouched by rebuilding releases 1.0, 1.1 and 1.2 in a fresh checkout and
 comparing the SHA-256 of their final DEFs and netlists with their release builds, whenever a file that
 their builds read has changed. The hand-off views are written from those files by unchanged rules.
