@@ -670,8 +670,8 @@ set buffers [tcl::mathop::+ {*}[lmap entry $line_chains { dict get $entry buffer
 set eco_buffers [tcl::mathop::+ {*}[lmap entry $line_chains { dict get $entry eco }]]
 set eco_chains [llength [lmap entry $line_chains { expr {[dict get $entry eco] ? 1 : [continue]} }]]
 set gone [tcl::mathop::+ {*}[lmap entry $line_chains { dict get $entry gone }]]
-note [format "chains %d with %d buffers, %d removable; %d of the chains hold %d buffers of the 1.0 ECO" \
-    [llength $line_chains] $buffers $gone $eco_chains $eco_buffers]
+note [format "chains %d with %d buffers, %d removable; %d of the chains hold %d buffers of the stage %s" \
+    [llength $line_chains] $buffers $gone $eco_chains $eco_buffers "$eco_stage"]
 note [format "%-28s %7s %8s %10s %28s" driver chains buffers removable "skew at FF min/mean/max (ps)"]
 foreach relation {"line predecessor" "same line, other register" "other register" "not a register"} {
     set group [lmap entry $line_chains { expr {[dict get $entry relation] eq $relation ? $entry : [continue]} }]
