@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-parser = argparse.ArgumentParser(description="Cells and SLVT cells of a netlist by unit.")
+parser = argparse.ArgumentParser(description="Cells of a netlist by unit and Vt, and what holds the others from RVT.")
 parser.add_argument("netlist")
 arguments = parser.parse_args()
 
@@ -79,8 +79,14 @@ def reached(start):
     return reach[start]
 
 
+# HELD FROM RVT
+# Clock cells keep their Vt by rule, the scan-enable tree is kept as placed, and hold buffers are judged
+# on hold alone. Every other LVT or SLVT cell lacked the setup slack to move when last tried.
+HELD = [("clock", re.compile(r"^(clkbuf|clkload|cfg_clk_delay)")), ("scan enable", re.compile(r"^scan_en_buffer")),
+        ("hold", re.compile(r"^hold\d+$"))]
 cells = Counter()
-slvt = Counter()
+vts = defaultdict(Counter)
+held = defaultdict(Counter)
 for name, cell in master.items():
     if PHYSICAL.match(cell):
         continue
@@ -90,12 +96,20 @@ for name, cell in master.items():
         counts = reached(name)
         unit = counts.most_common(1)[0][0] if counts else "no register"
     cells[unit] += 1
-    slvt[unit] += cell.endswith("_ASAP7_75t_SL")
+    vt = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+    vt = vt.group(1) if vt else "other"
+    vts[unit][vt] += 1
+    if vt in ("L", "SL"):
+        reason = next((label for label, pattern in HELD if pattern.match(name)), "slack")
+        held[unit][reason] += 1
 
 # REPORT
-total = sum(cells.values())
-total_slvt = sum(slvt.values())
-print(f"{'unit':<20}{'cells':>8}{'SLVT':>8}{'share':>8}")
-for unit, count in cells.most_common():
-    print(f"{unit:<20}{count:>8}{slvt[unit]:>8}{100.0 * slvt[unit] / count:>7.1f}%")
-print(f"{'total':<20}{total:>8}{total_slvt:>8}{100.0 * total_slvt / total:>7.1f}%")
+labels = [label for label, _ in HELD] + ["slack"]
+print(f"{'unit':<20}{'cells':>8}{'SLVT':>8}{'share':>8}{'LVT':>8}{'RVT':>8}{'share':>8}"
+      + "".join(f"{label:>13}" for label in labels))
+rows = list(cells.most_common()) + [("total", sum(cells.values()))]
+for unit, count in rows:
+    counts = vts[unit] if unit != "total" else sum(vts.values(), Counter())
+    reasons = held[unit] if unit != "total" else sum(held.values(), Counter())
+    print(f"{unit:<20}{count:>8}{counts['SL']:>8}{100.0 * counts['SL'] / count:>7.1f}%{counts['L']:>8}{counts['R']:>8}"
+          f"{100.0 * counts['R'] / count:>7.1f}%" + "".join(f"{reasons[label]:>13}" for label in labels))
