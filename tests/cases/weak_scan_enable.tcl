@@ -8,8 +8,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set before [electrical_violations $timing_modes]
 
 # Every buffer of the scan-enable tree that drives other buffers of the tree goes to BUFx2 in RVT, as
-# repair and the leakage pass once left two of them. The wires stay as they are, which is enough for the
-# check.
+# repair and the leakage pass once left two of them. The flow keeps the tree untouchable, which the case
+# lifts. The wires stay as they are, which is enough for the check.
 set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 set count 0
@@ -27,6 +27,7 @@ while {[llength $nets]} {
                 }
             }
             if {$inner && [string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 0
                 $inst swapMaster $weak
                 incr count
             }
