@@ -29,6 +29,22 @@ dvf_top_recovery,setup_slack_ns,0.017301
 dvf_top_recovery,synth_cells,56127
 dvf_top_recovery,timed_endpoints,75671
 dvf_top_recovery,wire_length_um,297362
+dvf_top_two_lanes,bench_cycles,3129
+dvf_top_two_lanes,bench_event_cycles,364
+dvf_top_two_lanes,bench_event_tracks,36
+dvf_top_two_lanes,bench_vertex_latency_cycles,415
+dvf_top_two_lanes,cell_area_um2,18029.6
+dvf_top_two_lanes,core_area_um2,36446.7
+dvf_top_two_lanes,die_area_um2,38162.7
+dvf_top_two_lanes,excepted_endpoints,0
+dvf_top_two_lanes,exceptions,6
+dvf_top_two_lanes,hold_slack_ns,0.008703
+dvf_top_two_lanes,period_ns,0.924
+dvf_top_two_lanes,power_mw,89.5655
+dvf_top_two_lanes,setup_slack_ns,0.014219
+dvf_top_two_lanes,synth_cells,107965
+dvf_top_two_lanes,timed_endpoints,129959
+dvf_top_two_lanes,wire_length_um,609111
 dvf_top_vtx_limit,bench_cycles,3191
 dvf_top_vtx_limit,bench_event_cycles,373
 dvf_top_vtx_limit,bench_vertex_latency_cycles,431
