@@ -51,17 +51,17 @@ At two lanes the event limit is 36 tracks and a full event's pair stream lasts S
 fewer than at one lane. Events at the limit offered back to back are taken at one every S + 22 = 364 cycles
 against the 486-cycle slot.
 
-==================================================  ==========  ===========  ===========
-Step, for the event's last track                    Budget      1.x (L = 1)  2.0 (L = 2)
-==================================================  ==========  ===========  ===========
-Conditioner, acceptance to buffer write             at most 14  12           12
-Bank swap and stream start                          1           4            4
-Pair stream, first to last read, S - 1              S - 1       350          341
-Lane, buffer read to scored candidate               at most 56  39           39
-Merge of the last candidate (to the first record)   6 + 9       4            4 + m
-Emission of the remaining records (16 in all)       16          15           15
-Total, against 450                                  at most 443 424          415 + m
-==================================================  ==========  ===========  ===========
+==================================================  ===========  ===========  ===========
+Step, for the event's last track                    Budget       1.x (L = 1)  2.0 (L = 2)
+==================================================  ===========  ===========  ===========
+Conditioner, acceptance to buffer write             at most 14   12           12
+Bank swap and stream start                          1            4            4
+Pair stream, first to last read, S - 1              S - 1        350          341
+Lane, buffer read to scored candidate               at most 56   39           39
+Merge of the last candidate (to the first record)   6 + 9        4            4 + m
+Emission of the remaining records (16 in all)       16           15           15
+Total, against 450                                  at most 443  424          415 + m
+==================================================  ===========  ===========  ===========
 
 The bank swap takes 4 cycles in the design against its row's 1, which the conditioner and the lane give
 back, as at release 1.x. The merge row's budget is 6 cycles at one lane. The 9 cycles that the stream gives back at two lanes are

@@ -156,6 +156,11 @@ two-lanes-vt-by-unit: two-lanes-place
 	$(TWO_MAKE) $(TWO_BUILD)/checks/place_repair.v
 	python3 flow/vt_by_unit.py $(TWO_BUILD)/checks/place_repair.v
 
+# The same on the final netlist after the recovery pass, with what holds each unit's other cells from RVT.
+.PHONY: two-lanes-vt-final
+two-lanes-vt-final: two-lanes-recovery
+	python3 flow/vt_by_unit.py $(TWO_REC_BUILD)/leakage/$(TWO_TOP).v
+
 # PICTURE
 # The derivative's routed layout after the recovery pass, cut to 64 colours.
 $(eval $(call inputs,picture_two_lanes,flow/picture.tcl $(TWO_REC_BUILD)/leakage/$(TWO_TOP).def,$(TWO_REC_BUILD)/leakage/$(TWO_TOP).def))
