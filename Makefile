@@ -227,8 +227,18 @@ ci-two-lanes-function:
 	taskset -c 9-10 signoff run signoff/$(TWO_TOP).toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci-function-two-lanes
 	$(MAKE) --no-print-directory commit-edge COMMIT_EDGE_RTL=$(TWO_SRC)/rtl COMMIT_EDGE_LANES=2 THREADS=2 CPUS=9-10
 
+# The derivative's early check is the longest part of CI, so it starts once the placement is done and
+# runs beside the constraint checks and the equivalence proof, which take the cores of the derivative's
+# function group once that group has finished.
+.PHONY: ci-two-lanes-proof ci-two-lanes-early
 ci-two-lanes-layout:
-	$(TWO_MAKE) ci-flow THREADS=4 CPUS=11-14
+	$(TWO_MAKE) place THREADS=4 CPUS=11-14
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-two-lanes-proof ci-two-lanes-early
+
+ci-two-lanes-proof:
+	$(TWO_MAKE) ci-flow THREADS=2 CPUS=9-10
+
+ci-two-lanes-early:
 	taskset -c 11-14 signoff run signoff/$(TWO_TOP).toml --early $(TWO_BUILD)/place_repair.def -j 4 \
 		--out $(SIGNOFF_OUT)/ci-early-two-lanes
 
