@@ -237,9 +237,11 @@ These are in the derivative's flow from its first run, as settings and options o
   does for the broadcast copies.
 - The leakage pass first moves SLVT cells with slack to LVT, as the recovery did, and then swaps cells by
   slack to RVT until RVT is at least 35% of cells. The recovery's downsizing by slack is left out, since it
-  took only 173 cells at release 1.2.
-- The margins are the recovery's: setup is repaired to 13 ps, so that routing leaves the 10 ps that the
-  sign-off needs, and hold to 10 ps, so that sign-off leaves 8.
+  took only 173 cells at release 1.2. The second part added it after all, with release 1.2's recovery
+  pass (runs/release_2_0.rst).
+- The margins are the recovery's: setup is repaired to 13 ps, so that routing leaves the project's own
+  margin of 10 ps, and hold to 10 ps, so that sign-off leaves the project's 8 ps. Both margins stand as
+  goals in the derivative's configuration, and the limits need only 0.
 
 Verification
 ------------
