@@ -109,6 +109,12 @@ two-lanes-electrical-case: two-lanes-recovery
 		> $(TWO_REC_BUILD)/electrical_case.log 2>&1 || { tail -3 $(TWO_REC_BUILD)/electrical_case.log; exit 1; }
 	grep '^electrical case:' $(TWO_REC_BUILD)/electrical_case.log
 
+# The final DEF and netlist of release 2.0, rebuilt from this checkout, against its release build
+# (runs/release_2_0.sha256).
+.PHONY: two-lanes-unchanged
+two-lanes-unchanged: two-lanes-recovery
+	sha256sum -c runs/release_2_0.sha256
+
 # The census of the hold buffers in the derivative's database before the pass.
 two-lanes-hold-census: two-lanes
 	$(TWO_MAKE) hold-census CENSUS_BUILD=$(TWO_BUILD)
