@@ -5,7 +5,7 @@ These notes are for the chip that places nine ``dvf_top`` slices, one per phi se
 registers are specified in doc/interface.rst. Unless a figure names another run, it comes from the
 release sign-off run of commit 66dcaa3, recorded in runs/release.rst. Release 1.1 adds the VTX_LIMIT
 register by an ECO on that layout, and its differences are given in a later section. Release 2.0, the
-two-lane dvf_top_two_lanes on its own outline (doc/two_lanes.rst), is not released and has no views yet.
+two-lane dvf_top_two_lanes on its own outline (doc/two_lanes.rst), has a section of its own.
 
 Outline and pins
 ----------------
@@ -178,6 +178,74 @@ inverter now drives its 14 loads at 77 ps of slew instead of 199 ps, and four lo
 core reset moved behind a buffer, so trk_ready and the vertex outputs are back at or under release 1.0's
 157.5 and 286.3 ps. The AXI outputs are 70 ps faster than release 1.1's and 18 ps slower than release
 1.0's. The recovery stage left the cells of the data and reset port paths at their threshold voltage.
+
+Release 2.0
+-----------
+
+Release 2.0 is ``dvf_top_two_lanes``, the slice with two intersection lanes, laid out on its own outline
+(doc/two_lanes.rst). Its ports, clocks, modes, port budgets and register map are release 1.2's, with
+release 1.1's VTX_LIMIT, and only the BUILD register reads differently. What the chip sees differently is listed below. Unless a line names another run,
+the figures come from the release run of signoff/dvf_top_two_lanes.toml at commit d9be30d, recorded in
+runs/release_2_0.rst.
+
+==================================  =========================================================
+Item                                Release 2.0
+==================================  =========================================================
+Top module and views                dvf_top_two_lanes, in build/dvf_top_two_lanes_recovery/handoff/
+Die                                 247.104 x 154.440 um (38,162.7 um^2), origin at (0, 0)
+Core                                242.784 x 150.120 um, from (2.16, 2.16), 556 rows
+West edge (M4)                      trk_valid, trk_data, trk_last, trk_ready, y = 46.4 to 108.0 um
+East edge (M4)                      vtx_valid, vtx_data, vtx_last, y = 55.0 to 148.5 um
+North edge (M5)                     s_axi_*, cfg_clk, cfg_rst_n, x = 68.7 to 244.9 um
+South edge (M5)                     core_clk, core_rst_n, test_mode, scan_en, scan_in, scan_out,
+                                    x = 68.7 to 244.8 um
+VDD straps                          M9 vertical at x = 17.16 + 20 k um (12), M8 horizontal at
+                                    y = 17.16 + 20 k um (7), 1.6 um wide
+VSS straps                          M9 vertical at x = 7.16 + 20 k um (12), M8 horizontal at
+                                    y = 7.16 + 20 k um (8), 1.6 um wide
+Event limit (BUILD register)        36 tracks, BUILD reads NUM_LANES 2 and N_MAX 36
+Throughput (bench, workload)        one event at the limit every 364 cycles, against 486
+Vertex latency (bench, latency)     415 cycles, against 450
+Static drop, VDD / VSS              1.09% / 0.86% (estimates), so the chip may drop 1.91% /
+                                    2.14% down to the straps
+Power on the workload, TT           89.57 mW (estimate, 8 mW of it the SRAMs at 2 mW each)
+core_clk insertion, SS / FF         264.9 / 152.0 ps, spread 17.2 / 14.2 ps (clock report)
+cfg_clk insertion, SS / FF          299.0 / 179.0 ps, 34.1 / 27.0 ps after core_clk
+Scan chains                         chain 0 holds 3,038 flops and chains 1 to 6 hold 3,039 on
+                                    core_clk; chain 7 holds 239 on cfg_clk
+Standard cells                      113,545 without fill, taps and decaps (Vt check)
+==================================  =========================================================
+
+The chip's grid joins every M9 strap of each rail along its length, as for release 1.x. The pins keep
+release 1.x's edges and layers, and the positions in the table are the spans of each group's pin centres
+in the final DEF.
+
+Beyond the event limit and the BUILD register, the two builds differ at the ports only in timing. Each
+unit takes its own registered copy of core_rst_n, so the core reset still acts in the cycle after it is
+sampled, as in release 1.2. Test programs need the chain lengths above.
+
+``make handoff`` writes the views into build/dvf_top_two_lanes_recovery/handoff/ from the database after
+the recovery pass and its leakage pass, every file named dvf_top_two_lanes: the GDS, the abstract LEF,
+Liberty for the func mode at SS, TT and FF and for the shift mode at SS and FF, the final netlist, the SDC
+of each mode, SPEF at SS and FF, and the Vt-mix report. They are written as release 1.2's are, each timing
+view in a session of its own mode and corner. The slow view meets the port budgets: the track input's
+setup needs at most 284.1 ps of the 296 ps that its budget leaves inside the block, trk_ready 237.6 ps of
+296, the vertex outputs 280.9 ps of 481, the AXI inputs 594.4 ps of 990 and the AXI outputs 298.3 ps of
+990. trk_ready is 81 ps slower than release 1.2's. Unlike release 1.2's, the derivative's recovery pass
+also swapped the cells on the port paths, and its path was not traced further.
+
+cfg_clk reaches its registers 34 ps after core_clk at SS, against 6 ps in release 1.2. The paths between
+the clocks are timed in one core_clk period and meet it, so the chip only needs the two clock pins
+balanced as for release 1.x.
+
+Open for release 2.0:
+
+- The merge unit alone misses 900 ps at its measured input arrival, though the block meets 924 ps
+  (runs/release_2_0.rst).
+- trk_ready's arc in the slow view is 81 ps longer than release 1.2's, within its budget.
+- Hold at FF has +8.7 ps, under the flow's 10 ps aim.
+- As for release 1.x, DRC judges random windows (80 of 400), LVS traces metal with the SRAMs as black
+  boxes, and power and drop rest on the SRAM estimate.
 
 Results and open items of releases 1.0 to 1.2
 ---------------------------------------------

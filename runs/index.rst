@@ -214,6 +214,37 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 107,969 before scan, 115,938 standard cells
      - die 38,162.7 um^2, SLVT 2.85%, RVT 36.0%
 
+   * - `release_2_0.rst`_, release 2.0, base build with the scan-enable tree kept
+     - 253e04d
+     - leakage pass (flow's timing)
+     - +10.0
+     - 0
+     - +10.0 (FF, flow)
+     - 0 at the last full global route
+     - 0
+     - 115,323 standard cells, 4,135 hold buffers
+     - RVT 36.0%, SLVT 3.60%, TT leakage 128.6 uW
+   * - `release_2_0.rst`_, release 2.0, recovery pass, eco and leakage stages
+     - 253e04d
+     - whole sign-off with --record, SIGNOFF PASS, own checks passed
+     - +14.2
+     - 0
+     - +8.7 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 113,545 standard cells, 2,357 hold buffers
+     - RVT 63.1%, SLVT 2.93%, TT leakage 94.8 uW, cell area 18,030 um^2
+   * - `release_2_0.rst`_, release 2.0, release run
+     - d9be30d (layout of 253e04d)
+     - whole sign-off with --release, SIGNOFF PASS, 29 passed
+     - +14.2
+     - 0
+     - +8.7 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 107,965 before scan, 113,545 standard cells
+     - die 38,162.7 um^2, power 89.57 mW (est.), drop 1.09% / 0.86% (est.)
+
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst
 .. _lane_count.rst: lane_count.rst
@@ -222,5 +253,6 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
 .. _closure.rst: closure.rst
 .. _release.rst: release.rst
 .. _two_lanes_trial.rst: two_lanes_trial.rst
+.. _release_2_0.rst: release_2_0.rst
 
 function.rst records the bench, coverage and mutant runs.
