@@ -400,4 +400,5 @@ finding of the closure itself (runs/release_2_0.rst).
      - The tree's buffers stay as repair_design sizes them at placement. Every later repair and swap is
        checked with the test controls free in each mode, and a resize or swap that breaks a slew,
        capacitance or fanout limit is given back.
-     - make two-lanes-electrical-case; the electrical check of release 2.0's sign-off runs.
+     - make two-lanes-electrical-case and make two-lanes-guard-case; the electrical check of release
+       2.0's sign-off runs.

@@ -109,6 +109,17 @@ two-lanes-electrical-case: two-lanes-recovery
 		> $(TWO_REC_BUILD)/electrical_case.log 2>&1 || { tail -3 $(TWO_REC_BUILD)/electrical_case.log; exit 1; }
 	grep '^electrical case:' $(TWO_REC_BUILD)/electrical_case.log
 
+# The same weakened tree as a move under the guard, which must give back the swaps that break a limit
+# and leave no violation that was not there before. With the guard off, the case must fail.
+.PHONY: two-lanes-guard-case
+two-lanes-guard-case: two-lanes-recovery
+	BUILD=$(TWO_REC_BUILD) LIBERTY='$(ALL_VT_LIBERTY)' $(LAYOUT) tests/cases/guard_take_back.tcl \
+		> $(TWO_REC_BUILD)/guard_case.log 2>&1 || { tail -3 $(TWO_REC_BUILD)/guard_case.log; exit 1; }
+	grep -E '^(electrical|guard case):' $(TWO_REC_BUILD)/guard_case.log
+	! GUARD=0 BUILD=$(TWO_REC_BUILD) LIBERTY='$(ALL_VT_LIBERTY)' $(LAYOUT) tests/cases/guard_take_back.tcl \
+		> $(TWO_REC_BUILD)/guard_case_off.log 2>&1
+	grep 'guard case: the guard gave back 0 buffers and left [1-9]' $(TWO_REC_BUILD)/guard_case_off.log
+
 # The final DEF and netlist of release 2.0, rebuilt from this checkout, against its release build
 # (runs/release_2_0.sha256).
 .PHONY: two-lanes-unchanged

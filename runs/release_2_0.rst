@@ -37,6 +37,11 @@ We fixed it at the cause, in three steps, each an option of the derivative's bui
   layout tool first refused to change a kept buffer (tools/README.rst), which shows the rule holding. The
   case now lifts the rule first, and found no violation as built and 198 with 39 buffers weakened.
 
+- ``make two-lanes-guard-case`` makes the same weakening of the final database as a move under the guard.
+  The guard gave back 6 swaps, after which no violation was left, and kept the other 29 weakened buffers,
+  which break no limit once those are back. With the guard off, the same case fails with 198 new
+  violations, as it must.
+
 In the new build the check found no violation before or after any repair and any swap, so it never had to
 give a move back. The nets that no mode times (scan_en, test_mode, the reset copies after their registers,
 the clock-gate enables) are among those it judges, and none was over a limit at any stage.
@@ -254,6 +259,22 @@ its 296 ps, trk_ready 237.6 ps, the vertex outputs 280.9 ps of 481, the AXI inpu
 AXI outputs 298.3 ps of 990. The SS SPEF read back with setup +10.2 ps and hold +21.0 ps in the flow's
 timer.
 
+The SS path from the reset register through trk_ready's gate and output buffer, in the flow's timer on
+extracted wires, arrives 64 ps later than release 1.2's. The derivative's larger die gives core_clk a fifth
+level of tree buffers, and its recovery pass swaps the port paths, which release 1.2's kept as they were:
+
+=======================  ===================  ===================  ========
+Part of the path         Release 1.2          Release 2.0          Change
+=======================  ===================  ===================  ========
+Clock tree to register   144.4 ps, 4 levels   169.7 ps, 5 levels   +25.3
+Register, clock to QN    66.6 (SDFHx2 SLVT)   76.9 (SDFHx1 LVT)    +10.3
+AND2x2 with the reset    27.8 (SLVT)          41.8 (RVT)           +14.0
+Output buffer BUFx2      25.7 (SLVT)          40.3 (RVT)           +14.6
+Arrival at trk_ready     264.5 ps             328.6 ps             +64.1
+=======================  ===================  ===================  ========
+
+The port's slack at SS is 122.8 ps, against 170.4 ps in release 1.2.
+
 Own checks
 ----------
 
@@ -279,13 +300,14 @@ What failed or went unchecked
   Releases 1.0 to 1.2 were rebuilt in a fresh checkout that started from an earlier build's stage results,
   and release 2.0 in a fresh checkout from nothing, each bit-identical, but no sign-off ran on those
   rebuilds.
-- The electrical guard's take-back was never needed in the build, so only its detection is shown failing
-  on a bad input (the electrical case). No move was given back in any stage.
+- The electrical guard's take-back was never needed in the build. It is shown working only on the guard
+  case, a weakened scan-enable tree on the final database.
 - The merge unit alone misses 900 ps by 51.5 ps at the measured input arrival of 210 ps (above).
 - Downsizing took 167 of 4,719 candidates.
 - Hold at FF is +8.7 ps, within the project's 8 ps goal and under the flow's 10 ps aim, as in release 1.2.
-- trk_ready's arc in the slow view is 81 ps longer than release 1.2's, within its budget, and its cause
-  was not traced.
+- trk_ready's arc in the slow view is 81 ps longer than release 1.2's, within its budget. The timer's
+  path at SS (below) explains 64 ps of it, and the other 17 ps, which lie in how the view was made, were
+  not traced.
 - No global-route overflow can be read after the incremental steps (above).
 - Carried over from release 1.x: DRC on random windows (80 of 400 here), LVS of metal only with the
   SRAMs as black boxes, and the ECO patch script's untried cases.
