@@ -245,6 +245,17 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 107,965 before scan, 113,545 standard cells
      - die 38,162.7 um^2, power 89.57 mW (est.), drop 1.09% / 0.86% (est.)
 
+   * - `release_2_0.rst`_, make signoff in a fresh checkout
+     - 8b79afa
+     - all four releases rebuilt from nothing and signed off, SIGNOFF PASS four times, own checks passed
+     - +21.5, +21.5, +17.3, +14.2
+     - 0
+     - +9.6, +9.6, +8.9, +8.7 (FF)
+     - 0 for 1.0 to 1.2; no figure for 2.0 after the incremental steps
+     - 0 (stock rules aside)
+     - 62,113, 62,222, 59,407, 113,545 standard cells
+     - final DEFs and netlists equal to the release builds
+
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst
 .. _lane_count.rst: lane_count.rst

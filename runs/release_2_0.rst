@@ -275,6 +275,30 @@ Arrival at trk_ready     264.5 ps             328.6 ps             +64.1
 
 The port's slack at SS is 122.8 ps, against 170.4 ps in release 1.2.
 
+That table gives 64 ps of the 81 ps by which the slow view's trk_ready figure grew (156.6 ps in release
+1.2, 237.6 ps here). ``make two-lanes-port-trace``, run on the fresh checkout's builds (below) after its
+``make handoff``, traces the rest in the session that writes each slow view, whose constraints have no
+driving cells and whose wires are the hand-off's SS SPEF. There the worst path to trk_ready is the rising
+edge in release 2.0 and the falling edge in release 1.2, and the budget check counts the view's arc from
+the shortest clock path, not from the clock pin:
+
+=================================  ==============================  ==============================  ======
+Part of the view's figure          Release 1.2 (falling)           Release 2.0 (rising)            Effect
+=================================  ==============================  ==============================  ======
+Clock at trk_ready's register      210.4 ps                        263.6 ps                        +53.2
+Shortest clock path (rise)         180.6 ps                        218.1 ps                        -37.5
+Register, clock to QN              76.9 (SDFHx2 SLVT)              86.2 (SDFHx1 LVT)               +9.3
+AND2x2 and its wires               44.6 (SLVT, 6.4 fF)             80.3 (RVT, 9.8 fF, 83 ps slew)  +35.7
+Output buffer BUFx2 and its wire   40.3 (SLVT)                     61.3 (RVT)                      +21.0
+Register to port, in all           161.8 ps                        227.8 ps                        +66.0
+=================================  ==============================  ==============================  ======
+
+The sum, +81.7 ps, matches the view's +81.0 ps within 0.7 ps, which lie in the view's tables being read at
+a 60 ps clock transition where the session's clock pin has none. The 17 ps that the timer's table leaves
+are the rising edge through the RVT AND2x2, which drives a 9.8 fF net to the output buffer at an 83 ps
+slew, and the register's clock, which arrives 15.7 ps further behind the tree's shortest path than in
+release 1.2. The arc stays within its 296 ps budget with 58.4 ps to spare.
+
 Own checks
 ----------
 
@@ -292,22 +316,60 @@ The changes to shared scripts are options that releases 1.0 to 1.2 leave off. A 
 changed, rebuilt all three, and ``make releases-unchanged`` found their final DEFs and netlists equal to
 their release builds.
 
+Fresh checkout of the release commit
+------------------------------------
+
+A clone of commit 8b79afa, with build/ an empty folder, HOME an empty folder and no environment but PATH,
+TMPDIR and TERM, ran two makes side by side from 16:40 UTC on 2026-12-22:
+
+- ``make two-lanes-recovery THREADS=10 CPUS=5-14 ROUTE_THREADS=10 ROUTE_CPUS=5-14`` built release 2.0
+  from nothing in 35 minutes, and both its equivalence proofs (after the recovery pass and after the
+  leakage pass) gave EQUIVALENT.
+- ``make signoff -o two-lanes-recovery THREADS=5 CPUS=0-4 ROUTE_THREADS=5 ROUTE_CPUS=0-4
+  SIGNOFF_CPUS=0-14 SIGNOFF_JOBS=9 TWO_SIGNOFF_JOBS=8`` built releases 1.0, 1.1 and 1.2 from nothing and
+  then ran each release's whole sign-off and the project's own checks, one after the other. The ``-o``
+  left release 2.0's build to the first make, which had finished before its sign-off began.
+
+Release 1.0's sign-off ended at 17:19 UTC, 1.1's at 17:37 and 1.2's at 17:53, each followed by its own
+checks, and release 2.0's sign-off ran from 17:54 to 18:29. The whole make ended at 18:31 UTC after 111
+minutes with exit code 0, and every status file read 0:
+
+=======  ========================================  ========  ========  =========  ==========  ==========
+Release  Verdict                                   Setup SS  Hold FF   Power      Cell area   Own checks
+=======  ========================================  ========  ========  =========  ==========  ==========
+1.0      SIGNOFF PASS, 28 passed                   +21.5 ps  +9.6 ps   55.00 mW   9,984.9     passed
+1.1      SIGNOFF PASS, 29 passed (frozen 7 of 7)   +21.5 ps  +9.6 ps   55.03 mW   10,001      passed
+1.2      SIGNOFF PASS, 29 passed (frozen 8 of 8)   +17.3 ps  +8.9 ps   53.34 mW   9,781.9     passed
+2.0      SIGNOFF PASS, 28 passed                   +14.2 ps  +8.7 ps   89.57 mW   18,030      passed
+=======  ========================================  ========  ========  =========  ==========  ==========
+
+Each run's record check passed against the committed runs/signoff.csv row (17 of 17 items for releases
+1.0 to 1.2, 18 of 18 for 2.0), and the figures in the table equal those of the README and the
+records; power rests on the SRAMs at 2 mW each and is an estimate. The lock check had nothing to compare,
+since the specification's lock folder is not beside a fresh checkout; the release runs compared it. The
+own checks were the scan shift and capture through all 8 chains (5,249 cycles for release 1.0, 5,288 for
+1.1 and 1.2, 9,134 for 2.0), the four-state runs after each reset (XCHECK PASS), the Vt mix, the
+clock report and the floorplan check, with release 1.1's and 1.2's frozen checks and 1.2's leakage bound
+(72.3 uW against 143.0 uW at the start).
+
+``sha256sum -c runs/releases_1x.sha256 runs/release_2_0.sha256`` in the clone found all eight final DEFs
+and netlists equal to the release builds. ``make handoff`` then wrote every release's views in the clone
+from 18:48 to 18:58 UTC, every slow view within the port budgets, and ``make two-lanes-port-trace`` (with
+that make target and its script copied into the clone) gave the trace above. An earlier run of the same
+commands was ended by a shutdown of the machine during release 2.0's sign-off, and nothing of it is used
+here.
+
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` from a fresh checkout of the release commit, which rebuilds all four releases from
-  nothing and runs every sign-off, was not run. Its runs take longer than the time that was left.
-  Releases 1.0 to 1.2 were rebuilt in a fresh checkout that started from an earlier build's stage results,
-  and release 2.0 in a fresh checkout from nothing, each bit-identical, but no sign-off ran on those
-  rebuilds.
 - The electrical guard's take-back was never needed in the build. It is shown working only on the guard
   case, a weakened scan-enable tree on the final database.
 - The merge unit alone misses 900 ps by 51.5 ps at the measured input arrival of 210 ps (above).
 - Downsizing took 167 of 4,719 candidates.
 - Hold at FF is +8.7 ps, within the project's 8 ps goal and under the flow's 10 ps aim, as in release 1.2.
-- trk_ready's arc in the slow view is 81 ps longer than release 1.2's, within its budget. The timer's
-  path at SS (below) explains 64 ps of it, and the other 17 ps, which lie in how the view was made, were
-  not traced.
+- trk_ready's arc in the slow view is 81 ps longer than release 1.2's, within its budget. It is traced
+  (above) to the deeper tree, the RVT and LVT cells on the port path and a rising edge through an RVT
+  AND2x2 into a 9.8 fF net. Its cells were left as the recovery pass chose them, since the budget holds.
 - No global-route overflow can be read after the incremental steps (above).
 - Carried over from release 1.x: DRC on random windows (80 of 400 here), LVS of metal only with the
   SRAMs as black boxes, and the ECO patch script's untried cases.
