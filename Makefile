@@ -9,7 +9,7 @@ include tests/checks.mk
 # SOURCES
 RTL ?= rtl/dvf_pkg.sv $(filter-out rtl/dvf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl flow/libraries.tcl $(BUILD_SETTINGS)
+SETTINGS := flow/settings.tcl flow/libraries.tcl $(BUILD_SETTINGS) $(BASE_SETTINGS)
 
 # The first Liberty file sets the units (ps and fF). The SRAMs come last, because theirs are in ns and pF.
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -61,7 +61,17 @@ $(eval $(call stage,floorplan,$(BUILD)/synth/$(TOP).v,$(SDC)))
 $(eval $(call stage,scan_swap,$(BUILD)/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan_swap.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,$(SDC)))
-$(eval $(call stage,scan_stitch,$(BUILD)/place.odb))
+
+# A build with spare cells (SPARE_CELLS = 1) places their clusters after global placement, and the chains
+# are stitched from that stage's database, so that the spare flops join them.
+ifeq ($(SPARE_CELLS),1)
+$(eval $(call stage,spares,$(BUILD)/place.odb))
+STITCH_FROM := spares
+else
+STITCH_FROM := place
+endif
+$(eval $(call stage,scan_stitch,$(BUILD)/$(STITCH_FROM).odb))
+$(BUILD)/scan_stitch.odb: export STITCH_FROM := $(STITCH_FROM)
 $(eval $(call stage,place_repair,$(BUILD)/scan_stitch.odb,$(SDC) flow/stage_checks.tcl))
 
 # CLOCK TREE, ROUTING AND FILL

@@ -19,6 +19,14 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+# SPARE FLOPS
+# The tree builder stops on a dont-touch sink, so a build's spare flops are kept only from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # INSERTION DELAY OF CFG_CLK
 # The cfg_clk tree is far smaller than the core_clk tree. The paths between the clocks are timed as
 # synchronous, so buffers go in ahead of its root for as long as each one brings the mean arrivals of

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $::env(BUILD)/place.odb
+read_db $::env(BUILD)/[expr {[info exists ::env(STITCH_FROM)] ? $::env(STITCH_FROM) : {place}}].odb
 source flow/libraries.tcl
 
 set db [ord::get_db]

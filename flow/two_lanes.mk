@@ -200,3 +200,62 @@ two-lanes-port-trace: handoff
 			|| { tail -5 $$log; exit 1; }; \
 		grep -E '^(trk_ready:| +[0-9.]+ +[0-9.]+ latency$$)' $$log; \
 	done
+
+# RELEASE 2.1: SPARE CELLS
+# Release 2.0's frozen RTL laid out again with spare clusters, in build folders of its own. The spare
+# stage runs after global placement and before scan stitching; the rest is the derivative's flow.
+SPARE_BUILD ?= $(TWO_BUILD)_spares
+SPARE_REC_BUILD ?= $(SPARE_BUILD)_recovery
+SPARE_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(SPARE_BUILD) RTL='$(TWO_RTL)' TB=$(TWO_SRC)/tb \
+	XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' BUILD_SETTINGS=flow/two_lanes_spares.tcl \
+	BASE_SETTINGS=flow/two_lanes.tcl SPARE_CELLS=1
+SPARE_REC_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(SPARE_REC_BUILD) BASE_BUILD=$(SPARE_BUILD) \
+	ECO_FROM=recovery RTL='$(TWO_RTL)' TB=$(TWO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' \
+	BUILD_SETTINGS=flow/two_lanes_spares.tcl BASE_SETTINGS=flow/two_lanes.tcl SYNTH_STAGES=$(SPARE_BUILD)/synth/stages
+
+.PHONY: two-lanes-spares-place two-lanes-spares two-lanes-spares-recovery
+two-lanes-spares-place: two-lanes-src
+	$(SPARE_MAKE) place
+
+two-lanes-spares: two-lanes-src
+	$(SPARE_MAKE) leakage
+
+two-lanes-spares-recovery: two-lanes-spares
+	$(SPARE_REC_MAKE) leakage recovery-equivalence
+
+# SPARE CENSUS
+# The final layout of release 2.1 against the spare stage's plan: masters and Vt, ties and loads, each
+# flop's clock and chain, M1 on the spares' nets, and every register's distance to a whole cluster. The bad
+# input is the same layout with a spare swapped to RVT, an inverter's tie removed and a cluster deleted.
+SPARE_REACH := 20
+SPARE_FINAL := $(SPARE_REC_BUILD)/leakage/$(TWO_TOP)
+define spare_census
+	python3 flow/spare_census.py --def $(1).def --netlist $(1).v --plan $(SPARE_BUILD)/spare_plan.txt \
+		--chains $(SPARE_BUILD)/scan_chains.txt --lef $(LEF) --reach $(SPARE_REACH) --output $(2)
+endef
+
+.PHONY: two-lanes-spares-census two-lanes-spares-census-case
+two-lanes-spares-census: two-lanes-spares-recovery
+	mkdir -p $(SPARE_REC_BUILD)/reports
+	$(call spare_census,$(SPARE_FINAL),$(SPARE_REC_BUILD)/reports/spare_census.txt)
+
+two-lanes-spares-census-case: two-lanes-spares-recovery
+	mkdir -p $(SPARE_REC_BUILD)/census_case
+	python3 tests/cases/bad_spares.py --def $(SPARE_FINAL).def --netlist $(SPARE_FINAL).v \
+		--out-def $(SPARE_REC_BUILD)/census_case/bad.def --out-netlist $(SPARE_REC_BUILD)/census_case/bad.v
+	! $(call spare_census,$(SPARE_REC_BUILD)/census_case/bad,$(SPARE_REC_BUILD)/census_case/report.txt) \
+		> $(SPARE_REC_BUILD)/census_case/census.log
+	grep -E '^FAIL (master|netlist|tie|cluster|missing)' $(SPARE_REC_BUILD)/census_case/census.log
+	for fault in 'FAIL master: spare_4_6_nand2_0' 'FAIL tie: spare_4_7_inv_0' 'FAIL cluster: 0 0'; do \
+		grep -q "^$$fault" $(SPARE_REC_BUILD)/census_case/census.log || { echo "census missed: $$fault"; exit 1; }; \
+	done
+
+# The project's own checks on release 2.1's routed netlist and database, with the census.
+.PHONY: two-lanes-spares-checks two-lanes-spares-handoff
+two-lanes-spares-checks: two-lanes-spares-recovery
+	$(SPARE_REC_MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(SPARE_FINAL).v VT_DESIGN=$(SPARE_REC_BUILD)/leakage.odb \
+		VT_STAGE=leakage
+	$(MAKE) --no-print-directory two-lanes-spares-census
+
+two-lanes-spares-handoff: two-lanes-spares-recovery
+	$(SPARE_REC_MAKE) handoff-views
