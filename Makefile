@@ -43,9 +43,17 @@ $(BUILD):
 	mkdir -p $@
 
 # SYNTHESIS
+# A build that lays out another build's synthesis (SYNTH_COPY) takes a copy of its folder.
+ifeq ($(SYNTH_COPY),)
 $(eval $(call inputs,synth,$(RTL) tools/synth.tcl $(SDC)))
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.inputs
 	$(call synthesis,$(BUILD)/synth)
+else
+$(BUILD)/synth/$(TOP).v: $(SYNTH_COPY)/synth/$(TOP).v
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)
+	cp -r $(SYNTH_COPY)/synth $(BUILD)/synth
+endif
 
 synth: $(BUILD)/synth/$(TOP).v
 
@@ -254,18 +262,20 @@ ci-two-lanes-early:
 
 # SIGN-OFF
 # The whole run of the sign-off command on the rebuilt GDS of release 1.0, of the 1.1 ECO, of the 1.2
-# recovery pass and of the two-lane derivative, each followed by the project's own checks on its routed
-# netlist and database. Every run goes ahead whatever the one before it says, and the exit codes are kept
-# for the last line. The command stands on lines of its own, so that make -n only prints it.
+# recovery pass, of the two-lane derivative and of its layout with spare cells, each followed by the
+# project's own checks on its routed netlist and database. Every run goes ahead whatever the one before
+# it says, and the exit codes are kept for the last line. The command stands on lines of its own, so that
+# make -n only prints it.
 SIGNOFF_JOBS ?= 8
 # The two-lane derivative is twice release 1.x's size, so fewer of its checks run at once, within memory.
 TWO_SIGNOFF_JOBS ?= 3
-STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD) $(TWO_REC_BUILD),$(build)/signoff.status $(build)/checks.status)
+STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD) $(TWO_REC_BUILD) $(SPARE_REC_BUILD),$(build)/signoff.status \
+	$(build)/checks.status)
 SIGNOFF_CPUS ?= 4-11
 OWN_CHECKS := checks clock-report final-report layout-check
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) ECO_FROM=vtx_limit RTL='$(ECO_RTL)' \
 	TB=$(ECO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset'
-signoff: leakage eco-vtx-limit power-recovery two-lanes-recovery
+signoff: leakage eco-vtx-limit power-recovery two-lanes-recovery two-lanes-spares-recovery
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP); \
 		echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(LEAKAGE)/$(TOP).v VT_DESIGN=$(BUILD)/leakage.odb VT_STAGE=leakage; \
@@ -281,6 +291,9 @@ signoff: leakage eco-vtx-limit power-recovery two-lanes-recovery
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TWO_TOP).toml -j $(TWO_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TWO_TOP); \
 		echo $$? > $(TWO_REC_BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k two-lanes-checks; echo $$? > $(TWO_REC_BUILD)/checks.status
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TWO_TOP)_spares.toml -j $(TWO_SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/$(TWO_TOP)_spares; echo $$? > $(SPARE_REC_BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k two-lanes-spares-checks; echo $$? > $(SPARE_REC_BUILD)/checks.status
 	@for file in $(STATUS_FILES); do echo "$$file: $$(cat $$file)"; done
 	exit $$(cat $(STATUS_FILES) | sort -n | tail -1)
 
@@ -332,7 +345,7 @@ vtx-limit-frozen: eco-vtx-limit
 	diff signoff/$(TOP)_vtx_limit.frozen.toml $(ECO_BUILD)/frozen_except.toml
 
 # The hand-off views of every release.
-handoff: handoff-views eco-vtx-limit power-recovery two-lanes-handoff
+handoff: handoff-views eco-vtx-limit power-recovery two-lanes-handoff two-lanes-spares-handoff
 	$(ECO_MAKE) handoff-views
 	$(REC_MAKE) handoff-views
 

@@ -402,3 +402,69 @@ finding of the closure itself (runs/release_2_0.rst).
        capacitance or fanout limit is given back.
      - make two-lanes-electrical-case and make two-lanes-guard-case; the electrical check of release
        2.0's sign-off runs.
+
+Release 2.1 spare cells
+-----------------------
+
+The plan for the spare cells (doc/spares.rst) was read by a reviewer who had no part in it and was given
+only the requirements and the plan. The reviewer recomputed the cluster count, pitch, cell count, Vt
+shares, utilization and chain lengths, and found four serious and two minor faults. The plan carries
+their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every spare flop on ungated core_clk. A fix that adds a lane register (next state en ? x : q) on
+       such a flop loads x every cycle and fails equivalence, a new AXI register bit has no cfg_clk
+       flop, and a cluster among the cfg_clk flops would put a core_clk flop into the cfg_clk chain.
+     - high
+     - Each spare flop takes the clock of the registers around it (a lane's gated clock in its stripe,
+       cfg_clk beside the AXI slave, ungated core_clk elsewhere) and is stitched into a chain of that
+       clock.
+     - The spare census (each flop's clock and chain); the scan shift and capture simulation through
+       every chain of release 2.1.
+   * - S2
+     - The spare flops left free of dont-touch for the tree builder. With D tied and QN driving only the
+       next scan input, they have almost the most setup slack of any flop, so the leakage pass swaps
+       them to RVT and the recovery pass may size them down. A metal-only fix cannot change an implant.
+     - high
+     - The spare flops are dont-touch from the clock tree on, the other spares from their creation.
+     - The spare census (master and Vt of every spare) on the final netlist and DEF.
+   * - S3
+     - A tie cell that abuts a spare in a row can be joined to its input by a short M1 wire. A fix that
+       holds M1 could not free that input.
+     - high
+     - Signals route on M2 to M7, and the census checks that no wire of the tie nets and the spares' nets
+       lies on M1.
+     - The spare census on the routed DEF.
+   * - S4
+     - 2.1 is placed, clocked, repaired and hold-fixed again from synthesis. About 10 more hold buffers
+       for the new scan hops and a new tree for about 21,600 sinks can move power and area by more than
+       the spares' own share, so a bar of 2.0's figures plus that share can fail with nothing wrong in
+       the spares.
+     - high
+     - Power within 90.84 mW and cell area within 18,215 um^2 plus the spares' own area, the bars of
+       release 2.0's first pass. The record splits each change from 2.0 into the spares' share and the
+       rest.
+     - The goals of signoff/dvf_top_two_lanes_spares.toml; runs/release_2_1.rst.
+   * - S5
+     - On a 12 x 8 grid a pitch cell's far corner is 19.5 um from the cluster's centre, and a cluster's
+       own width and the clusters moved off the macro halos take some registers past 20 um.
+     - low
+     - A 13 x 9 grid (117 clusters, 17.7 um at a pitch cell's corner), with clusters added along the
+       macro edges where a register is left further than the stage's bound.
+     - The census's reach report (the worst register's distance to a whole cluster, by unit).
+   * - S6
+     - The final netlist holds spare registers with no counterpart in synthesis, and spare gates with
+       constant outputs, which a sign-off check may flag.
+     - low
+     - The sign-off command's notes say that spares need no entry. A check that flags them all the same
+       gets an entry that names them by the spare prefix with the reason, and nothing else.
+     - The recording and release runs of release 2.1.

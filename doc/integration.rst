@@ -232,7 +232,11 @@ view in a session of its own mode and corner. The slow view meets the port budge
 setup needs at most 284.1 ps of the 296 ps that its budget leaves inside the block, trk_ready 237.6 ps of
 296, the vertex outputs 280.9 ps of 481, the AXI inputs 594.4 ps of 990 and the AXI outputs 298.3 ps of
 990. trk_ready is 81 ps slower than release 1.2's. Unlike release 1.2's, the derivative's recovery pass
-also swapped the cells on the port paths, and its path was not traced further.
+also swapped the cells on the port paths. ``make two-lanes-port-trace`` traced the path in the session
+that writes each slow view: 66 ps of the 81 lie between the register and the port, most of them in the
+AND2x2 that joins the reset, which is RVT here and drives 9.8 fF to the output buffer at an 83 ps slew,
+and 15.7 ps in the register's clock, which arrives further behind the tree's shortest path than in release
+1.2 (runs/release_2_0.rst, "Hand-off views").
 
 cfg_clk reaches its registers 34 ps after core_clk at SS, against 6 ps in release 1.2. The paths between
 the clocks are timed in one core_clk period and meet it, so the chip only needs the two clock pins
@@ -242,7 +246,9 @@ Open for release 2.0:
 
 - The merge unit alone misses 900 ps at its measured input arrival, though the block meets 924 ps
   (runs/release_2_0.rst).
-- trk_ready's arc in the slow view is 81 ps longer than release 1.2's, within its budget.
+- trk_ready's arc in the slow view is 81 ps longer than release 1.2's, within its budget, through an
+  RVT AND2x2 on a long wire and a later register clock. Release 2.1 keeps its port paths out of the
+  swaps and sizes that gate up.
 - Hold at FF has +8.7 ps, under the flow's 10 ps aim.
 - As for release 1.x, DRC judges random windows (80 of 400), LVS traces metal with the SRAMs as black
   boxes, and power and drop rest on the SRAM estimate.

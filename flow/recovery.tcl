@@ -367,6 +367,51 @@ proc swap_pool {from to kind} {
     return $pool
 }
 
+# PORT GATES
+# A build may size up the gate ahead of an output's port buffer (port_gate_upsize), where that gate
+# drives the long wire to the buffer at the die's edge. Each larger drive of its family and Vt is tried,
+# and the one that gives the port the most setup slack over the scenes stays.
+set port_gate_lines {}
+if {[info exists port_gate_upsize]} {
+    proc port_slack {port} {
+        set paths [find_timing_paths -to [get_ports $port] -path_delay max]
+        if {![llength $paths]} {
+            error "recovery: no timed path to $port"
+        }
+        expr {1e12 * [get_property [lindex $paths 0] slack]}
+    }
+    foreach port $port_gate_upsize {
+        set buffer [[driver_of [[$block findBTerm $port] getNet]] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            error "recovery: $port is driven by [$buffer getName], not by a port buffer"
+        }
+        set gate [[driver_of [[$buffer findITerm A] getNet]] getInst]
+        set start_master [$gate getMaster]
+        if {![regexp {^(\w+?)x(p?[0-9]+(?:p[0-9]+)?)_ASAP7_75t_(L|SL|R)$} [$start_master getName] -> family size vt]} {
+            error "recovery: no drive in the name of [$start_master getName]"
+        }
+        set start_slack [port_slack $port]
+        set best $start_master
+        set best_slack $start_slack
+        foreach entry [lsort -real -index 0 [dict get $sizes $family,$vt]] {
+            lassign $entry value master
+            if {$value <= [string map {p .} [regsub {^p} $size 0p]] || [$master getHeight] != [$start_master getHeight]} continue
+            change_master $gate $master
+            set slack [port_slack $port]
+            if {$slack > $best_slack} {
+                set best $master
+                set best_slack $slack
+            }
+        }
+        change_master $gate $best
+        lappend port_gate_lines [format "port gate: %s ahead of %s, %s to %s, slack at %s %.1f -> %.1f ps" \
+            [$gate getName] $port [$start_master getName] [$best getName] $port $start_slack $best_slack]
+    }
+    foreach line $port_gate_lines {
+        puts $line
+    }
+}
+
 # Worst setup slack in ps of the paths through a cell, over every scene.
 proc cell_slack {inst} {
     set worst 1e30
@@ -874,7 +919,7 @@ foreach line $swap_summary {
 }
 puts $report $hold_line
 puts $report $reset_line
-foreach line $reset_load_lines {
+foreach line [concat $reset_load_lines $port_gate_lines] {
     puts $report $line
 }
 puts $report "cells resized: $resized, moved: [llength $moved], nets routed again: [dict size $touched]"

@@ -202,22 +202,23 @@ two-lanes-port-trace: handoff
 	done
 
 # RELEASE 2.1: SPARE CELLS
-# Release 2.0's frozen RTL laid out again with spare clusters, in build folders of its own. The spare
-# stage runs after global placement and before scan stitching; the rest is the derivative's flow.
+# Release 2.0's frozen RTL laid out again from its synthesis with spare clusters, in build folders of its
+# own. The spare stage runs after global placement and before scan stitching; the rest is the
+# derivative's flow.
 SPARE_BUILD ?= $(TWO_BUILD)_spares
 SPARE_REC_BUILD ?= $(SPARE_BUILD)_recovery
 SPARE_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(SPARE_BUILD) RTL='$(TWO_RTL)' TB=$(TWO_SRC)/tb \
 	XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' BUILD_SETTINGS=flow/two_lanes_spares.tcl \
-	BASE_SETTINGS=flow/two_lanes.tcl SPARE_CELLS=1
+	BASE_SETTINGS=flow/two_lanes.tcl SPARE_CELLS=1 SYNTH_COPY=$(TWO_BUILD)
 SPARE_REC_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(SPARE_REC_BUILD) BASE_BUILD=$(SPARE_BUILD) \
 	ECO_FROM=recovery RTL='$(TWO_RTL)' TB=$(TWO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' \
 	BUILD_SETTINGS=flow/two_lanes_spares.tcl BASE_SETTINGS=flow/two_lanes.tcl SYNTH_STAGES=$(SPARE_BUILD)/synth/stages
 
 .PHONY: two-lanes-spares-place two-lanes-spares two-lanes-spares-recovery
-two-lanes-spares-place: two-lanes-src
+two-lanes-spares-place: two-lanes-synth
 	$(SPARE_MAKE) place
 
-two-lanes-spares: two-lanes-src
+two-lanes-spares: two-lanes-synth
 	$(SPARE_MAKE) leakage
 
 two-lanes-spares-recovery: two-lanes-spares
@@ -259,3 +260,21 @@ two-lanes-spares-checks: two-lanes-spares-recovery
 
 two-lanes-spares-handoff: two-lanes-spares-recovery
 	$(SPARE_REC_MAKE) handoff-views
+
+# SPARE PICTURE
+# The spare clusters of release 2.1 on its final placement, each in the colour of its flop's clock.
+$(eval $(call inputs,picture_spares,flow/spare_picture.py $(SPARE_FINAL).def $(SPARE_BUILD)/spare_plan.txt,$(SPARE_FINAL).def))
+doc/spares.png: $(BUILD)/picture_spares.inputs
+	python3 flow/spare_picture.py --def $(SPARE_FINAL).def --plan $(SPARE_BUILD)/spare_plan.txt --lef $(LEF) \
+		--output $(SPARE_REC_BUILD)/spares.mvg
+	convert mvg:$(SPARE_REC_BUILD)/spares.mvg -colors 32 PNG8:$@
+
+# The routed layout of release 2.1, for the README.
+$(eval $(call inputs,picture_two_lanes_spares,flow/picture.tcl $(SPARE_FINAL).def,$(SPARE_FINAL).def))
+doc/layout_two_lanes_spares.png: $(BUILD)/picture_two_lanes_spares.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE=$(SPARE_REC_BUILD)/layout.png DEF=$(SPARE_FINAL).def $(PIN) \
+		openroad -no_splash -exit flow/picture.tcl > $(SPARE_REC_BUILD)/picture.log 2>&1
+	convert $(SPARE_REC_BUILD)/layout.png -colors 64 PNG8:$@
+
+.PHONY: two-lanes-spares-pictures
+two-lanes-spares-pictures: doc/spares.png doc/layout_two_lanes_spares.png
