@@ -97,9 +97,21 @@ def read_def(path):
         while index < len(words) and words[index] == "(":
             pins.append((words[index + 1].replace("\\", ""), words[index + 2]))
             index += 4
-        for position, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
-                layers.add(words[position + 1])
+        # Layers that carry a wire or a patch. A segment with one point and a via name is a via, which
+        # lands on the pin shape of the layer that it names first.
+        segments = []
+        current = None
+        for word in words[index:]:
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                current = []
+                segments.append(current)
+            elif word in ("+", ";"):
+                current = None
+            elif current is not None:
+                current.append(word)
+        for segment in segments:
+            if segment and (segment.count("(") >= 2 or "RECT" in segment):
+                layers.add(segment[0])
         nets[name] = (pins, layers)
     return components, nets
 

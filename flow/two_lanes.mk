@@ -227,7 +227,8 @@ two-lanes-spares-recovery: two-lanes-spares
 # SPARE CENSUS
 # The final layout of release 2.1 against the spare stage's plan: masters and Vt, ties and loads, each
 # flop's clock and chain, M1 on the spares' nets, and every register's distance to a whole cluster. The bad
-# input is the same layout with a spare swapped to RVT, an inverter's tie removed and a cluster deleted.
+# input is the same layout with a spare swapped to RVT, an inverter's tie removed, a wire on M1 added to a
+# tie net and a cluster deleted.
 SPARE_REACH := 20
 SPARE_FINAL := $(SPARE_REC_BUILD)/leakage/$(TWO_TOP)
 define spare_census
@@ -246,8 +247,9 @@ two-lanes-spares-census-case: two-lanes-spares-recovery
 		--out-def $(SPARE_REC_BUILD)/census_case/bad.def --out-netlist $(SPARE_REC_BUILD)/census_case/bad.v
 	! $(call spare_census,$(SPARE_REC_BUILD)/census_case/bad,$(SPARE_REC_BUILD)/census_case/report.txt) \
 		> $(SPARE_REC_BUILD)/census_case/census.log
-	grep -E '^FAIL (master|netlist|tie|cluster|missing)' $(SPARE_REC_BUILD)/census_case/census.log
-	for fault in 'FAIL master: spare_4_6_nand2_0' 'FAIL tie: spare_4_7_inv_0' 'FAIL cluster: 0 0'; do \
+	grep -E '^FAIL (master|netlist|tie|m1|cluster)' $(SPARE_REC_BUILD)/census_case/census.log
+	for fault in 'FAIL master: spare_4_6_nand2_0' 'FAIL tie: spare_4_7_inv_0' 'FAIL m1: net spare_4_8_tielo' \
+			'FAIL cluster: 0 0'; do \
 		grep -q "^$$fault" $(SPARE_REC_BUILD)/census_case/census.log || { echo "census missed: $$fault"; exit 1; }; \
 	done
 
