@@ -378,7 +378,7 @@ if {[info exists port_gate_upsize]} {
         if {![llength $paths]} {
             error "recovery: no timed path to $port"
         }
-        expr {1e12 * [get_property [lindex $paths 0] slack]}
+        get_property [lindex $paths 0] slack
     }
     foreach port $port_gate_upsize {
         set buffer [[driver_of [[$block findBTerm $port] getNet]] getInst]
