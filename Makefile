@@ -218,8 +218,10 @@ clean:
 # - the same on release 1.1's patched copy, with the lock and design checks of release 1.2's
 #   configuration, whose design is that copy, and the commit-edge bench on its RTL;
 # - release 1.0's flow through placement with its checks, the equivalence proof and the early check;
-# - the two-lane derivative's lock, design and bench checks and the commit-edge bench on its RTL;
-# - the derivative's flow through placement with its checks, the equivalence proof and the early check.
+# - the two-lane derivative's lock, design and bench checks, the lock and design checks of release 2.1's
+#   configuration, whose design is the same copy, and the commit-edge bench on its RTL;
+# - the derivative's flow through placement with release 2.1's spare stage, its checks, the equivalence
+#   proof and the early check. Up to the spare stage it runs release 2.0's stages on 2.0's synthesis.
 SIGNOFF_OUT := $(BUILD)/../signoff
 CI_GROUPS := ci-function ci-function-vtx-limit ci-layout ci-two-lanes-function ci-two-lanes-layout
 .PHONY: ci $(CI_GROUPS)
@@ -243,6 +245,8 @@ ci-layout:
 
 ci-two-lanes-function:
 	taskset -c 9-10 signoff run signoff/$(TWO_TOP).toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci-function-two-lanes
+	taskset -c 9-10 signoff run signoff/$(TWO_TOP)_spares.toml --only lock,design -j 2 \
+		--out $(SIGNOFF_OUT)/ci-function-two-lanes-spares
 	$(MAKE) --no-print-directory commit-edge COMMIT_EDGE_RTL=$(TWO_SRC)/rtl COMMIT_EDGE_LANES=2 THREADS=2 CPUS=9-10
 
 # The derivative's early check is the longest part of CI, so it starts once the placement is done and
@@ -250,15 +254,16 @@ ci-two-lanes-function:
 # function group once that group has finished.
 .PHONY: ci-two-lanes-proof ci-two-lanes-early
 ci-two-lanes-layout:
-	$(TWO_MAKE) place THREADS=4 CPUS=11-14
+	$(TWO_MAKE) synth THREADS=4 CPUS=11-14
+	$(SPARE_MAKE) place THREADS=4 CPUS=11-14
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-two-lanes-proof ci-two-lanes-early
 
 ci-two-lanes-proof:
-	$(TWO_MAKE) ci-flow THREADS=2 CPUS=9-10
+	$(SPARE_MAKE) ci-flow THREADS=2 CPUS=9-10
 
 ci-two-lanes-early:
-	taskset -c 11-14 signoff run signoff/$(TWO_TOP).toml --early $(TWO_BUILD)/place_repair.def -j 4 \
-		--out $(SIGNOFF_OUT)/ci-early-two-lanes
+	taskset -c 11-14 signoff run signoff/$(TWO_TOP)_spares.toml --early $(SPARE_BUILD)/place_repair.def -j 4 \
+		--out $(SIGNOFF_OUT)/ci-early-two-lanes-spares
 
 # SIGN-OFF
 # The whole run of the sign-off command on the rebuilt GDS of release 1.0, of the 1.1 ECO, of the 1.2

@@ -224,6 +224,22 @@ two-lanes-spares: two-lanes-synth
 two-lanes-spares-recovery: two-lanes-spares
 	$(SPARE_REC_MAKE) leakage recovery-equivalence
 
+# The census of the hold buffers in release 2.1's database before its recovery pass.
+.PHONY: two-lanes-spares-hold-census
+two-lanes-spares-hold-census: two-lanes-spares
+	$(SPARE_MAKE) hold-census CENSUS_BUILD=$(SPARE_BUILD)
+
+# The flow through placement with its checks and the equivalence proof, and the early sign-off check on
+# the placed design, as for release 2.0.
+.PHONY: two-lanes-spares-ci-flow two-lanes-spares-early
+two-lanes-spares-ci-flow: two-lanes-synth
+	$(SPARE_MAKE) ci-flow
+
+two-lanes-spares-early: two-lanes-synth
+	$(SPARE_MAKE) place
+	$(PIN) signoff run signoff/$(TWO_TOP)_spares.toml --early $(SPARE_BUILD)/place_repair.def -j $(THREADS) \
+		--out $(SIGNOFF_OUT)/ci-early-two-lanes-spares
+
 # SPARE CENSUS
 # The final layout of release 2.1 against the spare stage's plan: masters and Vt, ties and loads, each
 # flop's clock and chain, M1 on the spares' nets, and every register's distance to a whole cluster. The bad
