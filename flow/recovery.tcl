@@ -665,6 +665,17 @@ proc feeds_macro {members} {
     return 0
 }
 
+# A member that drives a dont-touch cell (a spare flop's scan input) stays, since that cell's pin may
+# not be connected again.
+proc drives_dont_touch {inst} {
+    foreach iterm [loads_of [buffer_output $inst]] {
+        if {[[$iterm getInst] isDoNotTouch]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set removed_buffers {}
 set unread_chains 0
 set coupled_chains 0
@@ -720,6 +731,7 @@ foreach head $heads {
             continue
         }
         if {[llength [[buffer_output $inst] getBTerms]]} continue
+        if {[drives_dont_touch $inst]} continue
         set fits 1
         foreach scene $scene_names {
             set left [expr {[dict get $through $name $scene] - [dict get $spent $scene] - [dict get $delay $name $scene]}]
