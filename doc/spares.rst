@@ -18,12 +18,18 @@ database, because legalizing 1,521 new cells would move 2.0's cells anyway, and 
 routed around a finished layout.
 
 The stage is an option of the derivative's build (SPARE_CELLS = 1, off by default) in build folders of
-its own, build/dvf_top_two_lanes_spares and build/dvf_top_two_lanes_spares_recovery. Its settings file,
-flow/two_lanes_spares.tcl, reads release 2.0's and adds the spare settings and two recovery options. Two
-shared scripts changed, and neither changes another build: scan stitching reads the database of the stage
-before it from the build, and the clock-tree stage marks the spare flops dont-touch once the tree is
-built. ``make releases-unchanged`` and ``make two-lanes-unchanged`` hold releases 1.0 to 2.0 to their
-release builds.
+its own, build/dvf_top_two_lanes_spares and build/dvf_top_two_lanes_spares_recovery. The build lays out a
+copy of release 2.0's synthesis. Its settings file, flow/two_lanes_spares.tcl, reads release 2.0's and
+adds the spare settings and two recovery options. Three shared stage scripts changed, and none changes
+another build's layout:
+
+- Scan stitching reads the database of the stage before it, which the build names.
+- The clock-tree stage marks the spare flops dont-touch once the tree is built.
+- The recovery pass keeps a hold buffer that drives a dont-touch cell, and can size up the gate ahead of
+  an output's port buffer (port_gate_upsize, set for trk_ready in release 2.1 alone).
+
+``make releases-unchanged`` and ``make two-lanes-unchanged`` hold releases 1.0 to 2.0 to their release
+builds.
 
 Spare logic and tie cells, and the tie nets, are dont-touch from their creation. The spare flops stay
 free until the tree is built, because the tree builder stops on a dont-touch sink, and are dont-touch

@@ -268,6 +268,7 @@ two-lanes-spares-census-case: two-lanes-spares-recovery
 			'FAIL cluster: 0 0'; do \
 		grep -q "^$$fault" $(SPARE_REC_BUILD)/census_case/census.log || { echo "census missed: $$fault"; exit 1; }; \
 	done
+	tail -1 $(SPARE_REC_BUILD)/census_case/census.log
 
 # The project's own checks on release 2.1's routed netlist and database, with the census.
 .PHONY: two-lanes-spares-checks two-lanes-spares-handoff
