@@ -176,22 +176,26 @@ switch $::env(HANDOFF_STEP) {
         link_design $top
         read_spef $handoff/${top}_$corner.spef
 
-        # A driver whose net has no load gets no wire from the router, and so no parasitics.
+        # A driver whose net has no load gets no wire from the router, and so no parasitics, and neither
+        # does an output left open (the spare cells' outputs).
         with_output_to_variable report {report_parasitic_annotation -report_unannotated}
         set unloaded 0
+        set open 0
         set missing {}
         foreach line [split $report \n] {
             if {![string match " *" $line]} continue
             set pin [sta::find_pin [string trim $line]]
             set net [get_nets -quiet -of_objects $pin]
-            if {$net ne "" && [llength [get_pins -of_objects $net]] == 1 && [get_ports -quiet -of_objects $net] eq ""} {
+            if {$net in {"" NULL} && [get_property $pin direction] eq "output"} {
+                incr open
+            } elseif {$net ni {"" NULL} && [llength [get_pins -of_objects $net]] == 1 && [get_ports -quiet -of_objects $net] eq ""} {
                 incr unloaded
             } else {
                 lappend missing [string trim $line]
             }
         }
-        puts "spef: ${top}_$corner.spef, [llength [get_nets *]] nets, $unloaded drivers without a load\
-            and [llength $missing] others without parasitics"
+        puts "spef: ${top}_$corner.spef, [llength [get_nets *]] nets, $unloaded drivers without a load,\
+            $open open outputs and [llength $missing] others without parasitics"
         if {[llength $missing]} {
             puts [join [lrange $missing 0 19] \n]
             error "handoff: ${top}_$corner.spef leaves nets without parasitics"

@@ -189,12 +189,12 @@ doc/layout_two_lanes.png: $(BUILD)/picture_two_lanes.inputs
 two-lanes-picture: doc/layout_two_lanes.png
 
 # TRK_READY IN THE SLOW VIEW
-# The session of release 1.2's and of release 2.0's slow functional view, each reporting trk_ready's worst
+# The session of the slow functional view of releases 1.2, 2.0 and 2.1, each reporting trk_ready's worst
 # path with the clock expanded and core_clk's latency spread, to show where the view's clock-to-output
 # figure moves between them. A report, not a check.
 .PHONY: two-lanes-port-trace
 two-lanes-port-trace: handoff
-	for build in $(REC_BUILD):$(TOP) $(TWO_REC_BUILD):$(TWO_TOP); do \
+	for build in $(REC_BUILD):$(TOP) $(TWO_REC_BUILD):$(TWO_TOP) $(SPARE_REC_BUILD):$(TWO_TOP); do \
 		log=$${build%:*}/handoff_work/port_trace.log; \
 		BUILD=$${build%:*} TOP=$${build#*:} LIBERTY='$(ALL_VT_LIBERTY)' $(LAYOUT) flow/port_trace.tcl > $$log 2>&1 \
 			|| { tail -5 $$log; exit 1; }; \
