@@ -25,6 +25,11 @@ ECO_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves
 # may move cells for wire length, since its layout is new.
 TWO_LANES_REPAIR_OPTIONS := -hold_missed_only
 
+# Release 2.1's eco stage after its recovery pass pads endpoints under 12 ps of hold. Its first recording
+# run read the worst scan hop at FF 2.4 ps below the flow's figure (7.6 ps against 10.0), under the
+# project's 8 ps goal.
+SPARE_ECO_HOLD_OPTIONS := -hold_margin 12
+
 # SYNTHESIS
 # $(1) is the output folder. The summary lines of the run are printed.
 define synthesis
