@@ -71,11 +71,13 @@ $(BUILD)/synth_options.inputs: FORCE | $(BUILD)
 $(BUILD)/synth/$(TOP).v: private export SYNTH_DONT_USE = $(TWO_LANES_SYNTH_DONT_USE)
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth_options.inputs
 
+# Release 2.1's recovery build (SPARE_ECO = 1) adds its own hold margin to the eco stage.
+TWO_REPAIR_OPTIONS = $(TWO_LANES_REPAIR_OPTIONS)$(if $(SPARE_ECO), $(SPARE_ECO_HOLD_OPTIONS))
 $(BUILD)/repair_options.inputs: FORCE | $(BUILD)
-	@echo '$(TWO_LANES_REPAIR_OPTIONS)' > $@.new
+	@echo '$(TWO_REPAIR_OPTIONS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/eco.odb: private export REPAIR_OPTIONS = $(TWO_LANES_REPAIR_OPTIONS)
+$(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/eco.odb: private export REPAIR_OPTIONS = $(TWO_REPAIR_OPTIONS)
 $(BUILD)/cts.odb $(BUILD)/global_route.odb $(BUILD)/eco.odb: $(BUILD)/repair_options.inputs
 
 # The leakage pass moves SLVT cells with slack to LVT before its RVT swaps, as the recovery of release 1.2
@@ -212,7 +214,8 @@ SPARE_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(SPARE_BUILD) RT
 	BASE_SETTINGS=flow/two_lanes.tcl SPARE_CELLS=1 SYNTH_COPY=$(TWO_BUILD)
 SPARE_REC_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(SPARE_REC_BUILD) BASE_BUILD=$(SPARE_BUILD) \
 	ECO_FROM=recovery RTL='$(TWO_RTL)' TB=$(TWO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset' \
-	BUILD_SETTINGS=flow/two_lanes_spares.tcl BASE_SETTINGS=flow/two_lanes.tcl SYNTH_STAGES=$(SPARE_BUILD)/synth/stages
+	BUILD_SETTINGS=flow/two_lanes_spares.tcl BASE_SETTINGS=flow/two_lanes.tcl SYNTH_STAGES=$(SPARE_BUILD)/synth/stages \
+	SPARE_ECO=1
 
 .PHONY: two-lanes-spares-place two-lanes-spares two-lanes-spares-recovery
 two-lanes-spares-place: two-lanes-synth
