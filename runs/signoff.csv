@@ -45,6 +45,22 @@ dvf_top_two_lanes,setup_slack_ns,0.014219
 dvf_top_two_lanes,synth_cells,107965
 dvf_top_two_lanes,timed_endpoints,129959
 dvf_top_two_lanes,wire_length_um,609111
+dvf_top_two_lanes_spares,bench_cycles,3129
+dvf_top_two_lanes_spares,bench_event_cycles,364
+dvf_top_two_lanes_spares,bench_event_tracks,36
+dvf_top_two_lanes_spares,bench_vertex_latency_cycles,415
+dvf_top_two_lanes_spares,cell_area_um2,18276.6
+dvf_top_two_lanes_spares,core_area_um2,36446.7
+dvf_top_two_lanes_spares,die_area_um2,38162.7
+dvf_top_two_lanes_spares,excepted_endpoints,0
+dvf_top_two_lanes_spares,exceptions,6
+dvf_top_two_lanes_spares,hold_slack_ns,0.009012
+dvf_top_two_lanes_spares,period_ns,0.924
+dvf_top_two_lanes_spares,power_mw,89.839
+dvf_top_two_lanes_spares,setup_slack_ns,0.014853
+dvf_top_two_lanes_spares,synth_cells,107965
+dvf_top_two_lanes_spares,timed_endpoints,130310
+dvf_top_two_lanes_spares,wire_length_um,612754
 dvf_top_vtx_limit,bench_cycles,3191
 dvf_top_vtx_limit,bench_event_cycles,373
 dvf_top_vtx_limit,bench_vertex_latency_cycles,431
