@@ -5,7 +5,8 @@ These notes are for the chip that places nine ``dvf_top`` slices, one per phi se
 registers are specified in doc/interface.rst. Unless a figure names another run, it comes from the
 release sign-off run of commit 66dcaa3, recorded in runs/release.rst. Release 1.1 adds the VTX_LIMIT
 register by an ECO on that layout, and its differences are given in a later section. Release 2.0, the
-two-lane dvf_top_two_lanes on its own outline (doc/two_lanes.rst), has a section of its own.
+two-lane dvf_top_two_lanes on its own outline (doc/two_lanes.rst), and release 2.1, the same with spare
+cells for metal-only fixes (doc/spares.rst), have sections of their own.
 
 Outline and pins
 ----------------
@@ -252,6 +253,71 @@ Open for release 2.0:
 - Hold at FF has +8.7 ps, under the flow's 10 ps aim.
 - As for release 1.x, DRC judges random windows (80 of 400), LVS traces metal with the SRAMs as black
   boxes, and power and drop rest on the SRAM estimate.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells in its base layers, so that a functional fix
+after the masks are made needs new metal and via masks only (doc/spares.rst). It keeps release 2.0's RTL,
+top module, outline, pins, straps, register map, clocks, modes and port budgets, and it replaces release
+2.0 in the chip. Unless a line names another run, the figures come from the recording run of
+signoff/dvf_top_two_lanes_spares.toml at commit 386b868 (figures committed in 3bd5c8d), recorded in runs/release_2_1.rst.
+
+==================================  ==============================  ==============================
+Item                                Release 2.0                     Release 2.1
+==================================  ==============================  ==============================
+Views, under build/                 dvf_top_two_lanes_recovery/     dvf_top_two_lanes_spares\
+                                    handoff/                        _recovery/handoff/
+Standard cells (Vt check)           113,545                         115,567, of them 1,521 spares
+Spare cells                         none                            117 clusters of 13 LVT cells,
+                                                                    170.6 um^2
+Scan chains, core_clk               3,038 or 3,039 flops            3,055 or 3,056 flops
+Scan chain 7, cfg_clk               239 flops                       241 flops
+Power on the workload, TT           89.57 mW (estimate)             89.84 mW (estimate)
+TT leakage of the cells, final      94.8 uW                         87.9 uW
+core_clk insertion, SS / FF         264.9 / 152.0 ps                251.6 / 145.3 ps, spread 15.7 / 11.3 ps
+cfg_clk insertion, SS / FF          299.0 / 179.0 ps                272.4 / 163.0 ps, 20.8 / 17.7 ps after
+Track input setup, slow view        284.1 ps of 296                 276.4 ps of 296
+trk_ready, slow view                237.6 ps of 296                 180.1 ps of 296
+Vertex outputs, slow view           280.9 ps of 481                 290.3 ps of 481
+AXI inputs / outputs, slow view     594.4 / 298.3 ps of 990         550.4 / 234.3 ps of 990
+==================================  ==============================  ==============================
+
+The view names, the ports and the Liberty arcs' names are those of release 2.0, so the chip swaps the
+views without other change. Test programs need the new chain lengths. The port figures are the arcs of
+the slow view after the tree's own delay is taken off (``make handoff``). Release 2.1's recovery pass
+leaves the cells of the port paths at the Vt that the leakage pass gave them, as release 1.2's does, and
+sizes trk_ready's AND2x2, which drives the long wire to the output buffer, up to AND2x6. trk_ready's arc
+is 57.5 ps shorter than release 2.0's (runs/release_2_1.rst, "Port paths").
+
+Spare map
+~~~~~~~~~
+
+.. image:: spares.png
+   :width: 600
+
+Each square is a cluster, in the colour of its flop's clock: lane 0's and lane 1's gated clocks in their
+stripes, core_clk elsewhere, and cfg_clk at the two clusters among the AXI slave's registers. Every
+cluster holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, a BUFx2, an SDFHx1
+and a TIELO and a TIEHI, all LVT, with every input on the tie cells and every output open, but the
+flop's QN, which drives the next scan input. The instances are named spare_ROW_COLUMN_KIND (for example
+spare_3_7_nand2_0), and the census lists each flop's clock and chain. Every register of the block lies
+within 17.6 um of a whole cluster.
+
+A metal-only fix keeps every cell's master and place, the fill, taps and decaps, and M1. It reconnects
+spares and tie cells through V1 and the metals above, within the signal layers M2 to M7, and leaves M8 and
+M9 to the chip's grid. A new register on a lane's gated clock uses a spare flop of that lane's stripe, so
+it needs no clock wiring and no hold mux.
+
+Open for release 2.1:
+
+- ``make signoff`` in a fresh checkout of the release commit has not been run for release 2.1.
+- Sign-off reads hold 2.4 to 2.6 ps below the flow on this layout, so the flow pads hold to 12 ps.
+  Hold at FF is +9.0 ps, within the project's 8 ps goal.
+- The metal-only fix that uses the spares, and its [[frozen]] configuration, are the next job.
+- As for release 2.0: the merge unit alone misses 900 ps at its measured input arrival, DRC judges 80 of
+  400 windows, LVS traces metal with the SRAMs as black boxes, and power and drop rest on the SRAM
+  estimate.
 
 Results and open items of releases 1.0 to 1.2
 ---------------------------------------------

@@ -256,6 +256,37 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 62,113, 62,222, 59,407, 113,545 standard cells
      - final DEFs and netlists equal to the release builds
 
+   * - `release_2_1.rst`_, release 2.1, base build with the spare stage
+     - 2a2ade8
+     - leakage pass (flow's timing)
+     - +10.1
+     - 0
+     - +10.0 (FF, flow)
+     - 0 at the last full global route
+     - 0
+     - 117,314 standard cells, 1,521 of them spares, 4,230 hold buffers
+     - RVT 36.0%, SLVT 3.17%, TT leakage 127.3 uW, spare reach 17.58 um
+   * - `release_2_1.rst`_, release 2.1, recovery pass with a 10 ps eco hold margin
+     - 2a2ade8
+     - whole sign-off with --record, SIGNOFF FAIL (goals: hold +7.6 ps against 8), own checks passed
+     - +11.7
+     - 0
+     - +7.6 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 115,376 standard cells
+     - power 89.79 mW (est.), cell area 18,262.6 um^2
+   * - `release_2_1.rst`_, release 2.1, eco hold margin of 12 ps
+     - 386b868
+     - whole sign-off with --record, SIGNOFF PASS, 28 passed, own checks and spare census passed
+     - +14.9
+     - 0
+     - +9.0 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 115,567 standard cells, 1,521 of them spares
+     - RVT 64.3%, SLVT 2.39%, TT leakage 87.9 uW, power 89.84 mW (est.), cell area 18,277 um^2
+
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst
 .. _lane_count.rst: lane_count.rst
@@ -265,5 +296,6 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
 .. _release.rst: release.rst
 .. _two_lanes_trial.rst: two_lanes_trial.rst
 .. _release_2_0.rst: release_2_0.rst
+.. _release_2_1.rst: release_2_1.rst
 
 function.rst records the bench, coverage and mutant runs.
