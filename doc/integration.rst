@@ -260,8 +260,8 @@ Release 2.1
 Release 2.1 is release 2.0 laid out again with spare cells in its base layers, so that a functional fix
 after the masks are made needs new metal and via masks only (doc/spares.rst). It keeps release 2.0's RTL,
 top module, outline, pins, straps, register map, clocks, modes and port budgets, and it replaces release
-2.0 in the chip. Unless a line names another run, the figures come from the recording run of
-signoff/dvf_top_two_lanes_spares.toml at commit 386b868 (figures committed in 3bd5c8d), recorded in runs/release_2_1.rst.
+2.0 in the chip. Unless a line names another run, the figures come from the release run of
+signoff/dvf_top_two_lanes_spares.toml at commit 3bd5c8d, recorded in runs/release_2_1.rst.
 
 ==================================  ==============================  ==============================
 Item                                Release 2.0                     Release 2.1

@@ -286,6 +286,16 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 0 (stock rules aside)
      - 115,567 standard cells, 1,521 of them spares
      - RVT 64.3%, SLVT 2.39%, TT leakage 87.9 uW, power 89.84 mW (est.), cell area 18,277 um^2
+   * - `release_2_1.rst`_, release 2.1, release run
+     - 3bd5c8d (layout of 386b868)
+     - whole sign-off with --release, SIGNOFF PASS, 29 passed
+     - +14.9
+     - 0
+     - +9.0 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 107,965 before scan, 115,567 standard cells
+     - die 38,162.7 um^2, power 89.84 mW (est.), drop 1.11% / 0.99% (est.)
 
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst

@@ -234,9 +234,17 @@ the electrical check found no pin over a limit. The surviving mutants are releas
 on 80 of the die's 400 windows, as every run of this size does, and LVS traced metal with the SRAMs as
 black boxes.
 
-The release run (``signoff run signoff/dvf_top_two_lanes_spares.toml --release -j 10``) started at
+The release run (``signoff run signoff/dvf_top_two_lanes_spares.toml --release -j 10``, 58 min) ran at
 commit 3bd5c8d, with the recorded figures committed and the pending list empty, on the same layout. Its
-verdict is not part of this record yet.
+figures equal the recording run's, and every check but the five that have nothing to judge passed::
+
+    PASS  electrical   19 of 19 items passed, 1713 s
+    PASS  slack        54 of 54 items passed, 1720 s
+    PASS  drc          3 of 3 items passed, 1320 s
+    PASS  routing      6 of 6 items passed, 3447 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dvf_top_two_lanes_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Own checks
 ----------
