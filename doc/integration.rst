@@ -263,9 +263,9 @@ top module, outline, pins, straps, register map, clocks, modes and port budgets,
 2.0 in the chip. Unless a line names another run, the figures come from the release run of
 signoff/dvf_top_two_lanes_spares.toml at commit 3bd5c8d, recorded in runs/release_2_1.rst.
 
-==================================  ==============================  ==============================
+==================================  ==============================  =============================================
 Item                                Release 2.0                     Release 2.1
-==================================  ==============================  ==============================
+==================================  ==============================  =============================================
 Views, under build/                 dvf_top_two_lanes_recovery/     dvf_top_two_lanes_spares\
                                     handoff/                        _recovery/handoff/
 Standard cells (Vt check)           113,545                         115,567, of them 1,521 spares
@@ -273,6 +273,8 @@ Spare cells                         none                            117 clusters
                                                                     170.6 um^2
 Scan chains, core_clk               3,038 or 3,039 flops            3,055 or 3,056 flops
 Scan chain 7, cfg_clk               239 flops                       241 flops
+Static drop, VDD / VSS              1.09% / 0.86% (estimates)       1.11% / 0.99% (estimates), so the chip may
+                                                                    drop at most 1.88% / 2.01% down to the straps
 Power on the workload, TT           89.57 mW (estimate)             89.84 mW (estimate)
 TT leakage of the cells, final      94.8 uW                         87.9 uW
 core_clk insertion, SS / FF         264.9 / 152.0 ps                251.6 / 145.3 ps, spread 15.7 / 11.3 ps
@@ -281,7 +283,7 @@ Track input setup, slow view        284.1 ps of 296                 276.4 ps of 
 trk_ready, slow view                237.6 ps of 296                 180.1 ps of 296
 Vertex outputs, slow view           280.9 ps of 481                 290.3 ps of 481
 AXI inputs / outputs, slow view     594.4 / 298.3 ps of 990         550.4 / 234.3 ps of 990
-==================================  ==============================  ==============================
+==================================  ==============================  =============================================
 
 The view names, the ports and the Liberty arcs' names are those of release 2.0, so the chip swaps the
 views without other change. Test programs need the new chain lengths. The port figures are the arcs of

@@ -101,28 +101,31 @@ Bits    Field         Format  Meaning
 24:13   score         u12     sum of the candidates' scores, saturating at 4095
 12:7    multiplicity  u6      number of candidates folded in, saturating at 63
 6:3     event         u4      event number: low bits of the count of trk_last words taken
+                              before the event's own, so the first event after both
+                              resets carries 0
 2       restart       flag    first record after a core reset
 1       overflow      flag    the event had tracks beyond N_MAX (last record only)
-0       empty         flag    the event has no vertex; all other fields are zero
+0       empty         flag    the event has no vertex, and position, score and
+                              multiplicity are zero
 ======  ============  ======  ========================================================
 
 Records of equal score leave in the order of the vertex table's entries, lowest first. An event with no
 vertex still sends one record, with empty set and vtx_last, so that every event's end is seen.
 
-The event number counts trk_last words taken since both resets were last asserted together. A core reset
-alone does not clear it, so the receiver can tell which event a record belongs to after a core reset, and
-how many events were lost.
+The event count runs from the last time both resets were asserted together. A core reset alone does not
+clear it, so the receiver can tell which event a record belongs to after a core reset, and how many events
+were lost.
 
 Register map
 ------------
 
 The registers sit on cfg_clk. Addresses are byte addresses, and every register is 32 bits wide.
 
-======  ==========  ======  ==========================  =========
+======  ==========  ======  ==========================  ======================
 Offset  Name        Access  Fields                      Reset
-======  ==========  ======  ==========================  =========
-0x000   ID          RO      31:0 0x44564631             
-0x004   BUILD       RO      1:0 NUM_LANES, 13:8 N_MAX   
+======  ==========  ======  ==========================  ======================
+0x000   ID          RO      31:0 0x44564631             constant
+0x004   BUILD       RO      1:0 NUM_LANES, 13:8 N_MAX   constant
 0x010   Z_WINDOW    RW      11:0 z agreement, 0.5 mm    20
 0x014   R_MIN       RW      11:0 smallest radius, mm    2
 0x018   R_MAX       RW      11:0 largest radius, mm     100
@@ -136,17 +139,20 @@ Offset  Name        Access  Fields                      Reset
 0x02C   VTX_LIMIT   RW      3:0 records per event,      15
                             less one (release 1.1)
 0x030   COMMIT      WO      0 commit                    
-0x034   STATUS      RO      0 commit pending            0
-0x040   EVENTS      RO      31:0 events completed       0
-0x044   DROPPED     RO      31:0 tracks not stored      0
-======  ==========  ======  ==========================  =========
+0x034   STATUS      RO      0 commit pending            0, configuration reset
+0x040   EVENTS      RO      31:0 events completed       0, core reset
+0x044   DROPPED     RO      31:0 tracks not stored      0, core reset
+======  ==========  ======  ==========================  ======================
 
 - Unused bits read as zero and ignore writes. Byte strobes apply to their bytes.
 - An address that is not in the table, or has bits 1:0 set, answers SLVERR, with read data zero.
 - A write to a read-only register is ignored and answers OKAY. COMMIT reads as zero.
 - Release 1.0 has no VTX_LIMIT. There, 0x02C is not in the table and answers SLVERR.
-- EVENTS counts events whose last record has left, and DROPPED counts tracks not stored because of the
-  event limit. Both count since the last core reset.
+- EVENTS counts events whose last record has left, at the core_clk edge that takes that record. DROPPED
+  counts tracks not stored because of the event limit, each 13 core_clk cycles after the edge that took it.
+- STATUS clears at the stream start that takes the new set, 14 core_clk cycles after the edge that took
+  that event's last track word if the event does not wait.
+- A read returns the value held at the cfg_clk edge that takes its AR.
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,10 +169,12 @@ event arrives it stays set. A configuration reset clears it, and a core reset al
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-- AW and W are taken independently; the slave holds one of each. B follows one cycle after both are
-  held. While B waits, the next write address and data can be taken and held, and their B follows
-  once the first is accepted.
-- R follows one cycle after AR. The next read address is taken once R is accepted.
+- AW and W are taken independently, and the slave holds one of each. bvalid rises in the second cfg_clk
+  cycle after the edge that takes the later of AW and W. While B waits, the next write address and data
+  can be taken and held, and the bvalid of that write rises in the second cycle after the waiting B is
+  accepted.
+- rvalid rises in the first cfg_clk cycle after the edge that takes AR. arready returns in the cycle after
+  R is accepted.
 - arready, awready and wready are high in the first cycle after a configuration reset ends.
 - A read and a write taken in the same cycle proceed independently. When they name the same register,
   the read returns the value from before the write.
@@ -218,11 +226,12 @@ Configuration reset alone (cfg_rst_n)
   The RW registers and the committed set return to their reset values, an AXI transaction in progress is
   abandoned with no response owed (the master is reset with the slave, since cfg_rst_n is its ARESETn), and
   all AXI ready and valid outputs are low while it acts. Events already in flight keep their copies. The
-  next stream takes the committed set, which now holds the reset values. Track and vertex traffic carries
-  on.
+  next stream takes the committed set, which now holds the reset values. EVENTS and DROPPED keep their
+  values. Track and vertex traffic carries on.
 
 Both resets together
-  As both of the above, and the event number returns to zero.
+  As both of the above, and the event number returns to zero. It is cleared when core_rst_n is sampled
+  low at a core_clk edge and cfg_rst_n was sampled low at the latest cfg_clk edge at or before that edge.
 
 Test inputs
 -----------

@@ -48,21 +48,23 @@ Latency budget
 =====================================================  ===========  ======
 Step, for the event's last track                       Budget       Design
 =====================================================  ===========  ======
-Conditioner, acceptance to buffer write                at most 14   12
-Bank swap and stream start                             1            4
+Conditioner, acceptance to buffer write                at most 14   13
+Bank swap and stream start                             1            2
 Pair stream, first to last read, S - 1                 at most 350  350
-Lane, buffer read to scored candidate                  at most 56   39
+Lane, buffer read to scored candidate                  at most 56   40
 Merge of the last candidate (to the first record)      at most 6    4
 Emission of the remaining records (16 in all)          16           15
 Total, against 450                                     at most 443  424
 =====================================================  ===========  ======
 
 The margin is 7 cycles, so every row is a requirement on its unit, unless another row gives the cycles
-back. The design's bank swap takes 4 cycles (the write, the bank turning full, the stream start and the
-first read), which the conditioner and the lane give back. The lane's row counts from the edge at which
-the macro samples the read address to the cycle in which the candidate register holds the result: two
-cycles to the lane's broadcast copy and LANE_LATENCY = 37 cycles in the lane. The design column is for
-L = 1 and an event that does not wait; the latency run of the testbench measures it.
+back. The design's bank swap takes 2 cycles, one more than its row, which the conditioner and the lane
+give back. The bank turns full at the edge of the write, the stream starts at the next edge and the first
+read follows one edge later. The lane's row counts from the edge at which the macro samples the read
+address to the end of the cycle in which the candidate register holds the result, which is the edge at
+which the merge unit takes it. That is two cycles to the lane's broadcast copy, LANE_LATENCY = 37 cycles
+in the lane and the cycle in the candidate register. The design column is for L = 1 and an event that
+does not wait; the latency run of the testbench measures it.
 
 Event buffer banks
 ~~~~~~~~~~~~~~~~~~
@@ -233,7 +235,11 @@ and the score.
 
 Accuracy. The model's check (``model/check_model.py``) compares the lane's fixed-point solutions with a
 floating-point intersection of the same circles, and the emitted vertices with the positions of generated
-vertices. The results of its last run stand in runs/.
+vertices. Every fixed-point solution must lie within 2 mm of the exact intersection, and for at least 90%
+of events with a single generated vertex the best record must lie within 3 mm transverse and 4 mm in z of
+that vertex. Its run at commit e20512a (``python3 model/check_model.py``, default seed) met both limits.
+The largest error was 1.38 mm over the 19,965 of 20,000 pairs that meet, and 96.0% of 400 events were
+found.
 
 Lane stages
 ~~~~~~~~~~~

@@ -54,16 +54,16 @@ against the 486-cycle slot.
 ==================================================  ===========  ===========  ===========
 Step, for the event's last track                    Budget       1.x (L = 1)  2.0 (L = 2)
 ==================================================  ===========  ===========  ===========
-Conditioner, acceptance to buffer write             at most 14   12           12
-Bank swap and stream start                          1            4            4
+Conditioner, acceptance to buffer write             at most 14   13           13
+Bank swap and stream start                          1            2            2
 Pair stream, first to last read, S - 1              S - 1        350          341
-Lane, buffer read to scored candidate               at most 56   39           39
+Lane, buffer read to scored candidate               at most 56   40           40
 Merge of the last candidate (to the first record)   6 + 9        4            4 + m
 Emission of the remaining records (16 in all)       16           15           15
 Total, against 450                                  at most 443  424          415 + m
 ==================================================  ===========  ===========  ===========
 
-The bank swap takes 4 cycles in the design against its row's 1, which the conditioner and the lane give
+The bank swap takes 2 cycles in the design against its row's 1, which the conditioner and the lane give
 back, as at release 1.x. The merge row's budget is 6 cycles at one lane. The 9 cycles that the stream gives back at two lanes are
 the only room that the merge unit may take, so the cycles m that it adds must stay at or below 9. Every added cycle also lengthens the 22-cycle gap between streams,
 because that gap lets the previous event's last candidate be merged and its records leave before the next
