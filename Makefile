@@ -215,39 +215,44 @@ clean:
 # The patched copies of the sources are made first. Five groups of checks then run side by side, each
 # pinned to cores of its own, and none runs a check twice on the same sources:
 # - the sign-off command's function checks on release 1.0;
-# - the same on release 1.1's patched copy, with the lock and design checks of release 1.2's
-#   configuration, whose design is that copy, and the commit-edge bench on its RTL;
+# - the same on release 1.3's patched copy, with the lock and design checks of releases 1.1 and 1.2, whose
+#   design is release 1.1's copy, and the commit-edge bench and its bad input on release 1.3's RTL;
 # - release 1.0's flow through placement with its checks, the equivalence proof and the early check;
-# - the two-lane derivative's lock, design and bench checks, the lock and design checks of release 2.1's
-#   configuration, whose design is the same copy, and the commit-edge bench on its RTL;
+# - the lock, design and bench checks of release 2.2's patched copy, the lock and design checks of
+#   releases 2.0 and 2.1, whose design is the derivative's copy, and the commit-edge bench on 2.2's RTL;
 # - the derivative's flow through placement with release 2.1's spare stage, its checks, the equivalence
 #   proof and the early check. Up to the spare stage it runs release 2.0's stages on 2.0's synthesis.
 SIGNOFF_OUT := $(BUILD)/../signoff
-CI_GROUPS := ci-function ci-function-vtx-limit ci-layout ci-two-lanes-function ci-two-lanes-layout
+CI_GROUPS := ci-function ci-function-ecos ci-layout ci-two-lanes-function ci-two-lanes-layout
 .PHONY: ci $(CI_GROUPS)
 ci:
-	$(MAKE) --no-print-directory eco-src two-lanes-src
+	$(MAKE) --no-print-directory eco-src two-lanes-src commit-status-src two-lanes-commit-status-src
 	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) --output-sync=target $(CI_GROUPS)
 
 ci-function:
 	taskset -c 0-2 signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 3 \
 		--out $(SIGNOFF_OUT)/ci-function
 
-ci-function-vtx-limit:
-	taskset -c 3-5 signoff run signoff/$(TOP)_vtx_limit.toml --only lock,design,bench,coverage,mutants -j 3 \
-		--out $(SIGNOFF_OUT)/ci-function-vtx-limit
+ci-function-ecos:
+	taskset -c 3-5 signoff run signoff/$(TOP)_commit_status.toml --only lock,design,bench,coverage,mutants -j 3 \
+		--out $(SIGNOFF_OUT)/ci-function-commit-status
+	taskset -c 3-5 signoff run signoff/$(TOP)_vtx_limit.toml --only lock,design -j 3 --out $(SIGNOFF_OUT)/ci-function-vtx-limit
 	taskset -c 3-5 signoff run signoff/$(TOP)_recovery.toml --only lock,design -j 3 --out $(SIGNOFF_OUT)/ci-recovery
-	$(MAKE) --no-print-directory commit-edge commit-edge-case THREADS=3 CPUS=3-5
+	$(MAKE) --no-print-directory commit-edge commit-edge-case COMMIT_EDGE_RTL=$(CS_SRC)/rtl TB=$(CS_SRC)/tb \
+		COMMIT_EDGE_CASE_FAILS=6 THREADS=3 CPUS=3-5
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow THREADS=3 CPUS=6-8
 	taskset -c 6-8 signoff run signoff/$(TOP).toml --early $(BUILD)/place_repair.def -j 3 --out $(SIGNOFF_OUT)/ci-early
 
 ci-two-lanes-function:
-	taskset -c 9-10 signoff run signoff/$(TWO_TOP).toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci-function-two-lanes
+	taskset -c 9-10 signoff run signoff/$(TWO_TOP)_commit_status.toml --only lock,design,bench -j 2 \
+		--out $(SIGNOFF_OUT)/ci-function-two-lanes-commit-status
+	taskset -c 9-10 signoff run signoff/$(TWO_TOP).toml --only lock,design -j 2 --out $(SIGNOFF_OUT)/ci-function-two-lanes
 	taskset -c 9-10 signoff run signoff/$(TWO_TOP)_spares.toml --only lock,design -j 2 \
 		--out $(SIGNOFF_OUT)/ci-function-two-lanes-spares
-	$(MAKE) --no-print-directory commit-edge COMMIT_EDGE_RTL=$(TWO_SRC)/rtl COMMIT_EDGE_LANES=2 THREADS=2 CPUS=9-10
+	$(MAKE) --no-print-directory commit-edge COMMIT_EDGE_RTL=$(TWO_CS_SRC)/rtl TB=$(TWO_CS_SRC)/tb COMMIT_EDGE_LANES=2 \
+		THREADS=2 CPUS=9-10
 
 # The derivative's early check is the longest part of CI, so it starts once the placement is done and
 # runs beside the constraint checks and the equivalence proof, which take the cores of the derivative's
@@ -267,20 +272,21 @@ ci-two-lanes-early:
 
 # SIGN-OFF
 # The whole run of the sign-off command on the rebuilt GDS of release 1.0, of the 1.1 ECO, of the 1.2
-# recovery pass, of the two-lane derivative and of its layout with spare cells, each followed by the
-# project's own checks on its routed netlist and database. Every run goes ahead whatever the one before
+# recovery pass, of the two-lane derivative, of its layout with spare cells and of the 1.3 and 2.2 ECOs,
+# each followed by the project's own checks on its routed netlist and database. Every run goes ahead whatever the one before
 # it says, and the exit codes are kept for the last line. The command stands on lines of its own, so that
 # make -n only prints it.
 SIGNOFF_JOBS ?= 8
 # The two-lane derivative is twice release 1.x's size, so fewer of its checks run at once, within memory.
 TWO_SIGNOFF_JOBS ?= 3
-STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD) $(TWO_REC_BUILD) $(SPARE_REC_BUILD),$(build)/signoff.status \
-	$(build)/checks.status)
+STATUS_FILES = $(foreach build,$(BUILD) $(ECO_BUILD) $(REC_BUILD) $(TWO_REC_BUILD) $(SPARE_REC_BUILD) $(CS_BUILD) \
+	$(TWO_CS_BUILD),$(build)/signoff.status $(build)/checks.status)
 SIGNOFF_CPUS ?= 4-11
 OWN_CHECKS := checks clock-report final-report layout-check
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) ECO_FROM=vtx_limit RTL='$(ECO_RTL)' \
 	TB=$(ECO_SRC)/tb XCHECK_BENCH_TESTS='core_reset cfg_reset axi vtx_limit_reset'
-signoff: leakage eco-vtx-limit power-recovery two-lanes-recovery two-lanes-spares-recovery
+signoff: leakage eco-vtx-limit power-recovery two-lanes-recovery two-lanes-spares-recovery commit-status \
+	two-lanes-commit-status
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP); \
 		echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(OWN_CHECKS) CHECK_NETLIST=$(LEAKAGE)/$(TOP).v VT_DESIGN=$(BUILD)/leakage.odb VT_STAGE=leakage; \
@@ -299,6 +305,14 @@ signoff: leakage eco-vtx-limit power-recovery two-lanes-recovery two-lanes-spare
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TWO_TOP)_spares.toml -j $(TWO_SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/$(TWO_TOP)_spares; echo $$? > $(SPARE_REC_BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k two-lanes-spares-checks; echo $$? > $(SPARE_REC_BUILD)/checks.status
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP)_commit_status.toml -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/$(TOP)_commit_status; echo $$? > $(CS_BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k commit-status-checks commit-status-equivalence commit-status-frozen; \
+		echo $$? > $(CS_BUILD)/checks.status
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TWO_TOP)_commit_status.toml -j $(TWO_SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/$(TWO_TOP)_commit_status; echo $$? > $(TWO_CS_BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k two-lanes-commit-status-checks two-lanes-commit-status-equivalence \
+		two-lanes-commit-status-frozen two-lanes-commit-status-census; echo $$? > $(TWO_CS_BUILD)/checks.status
 	@for file in $(STATUS_FILES); do echo "$$file: $$(cat $$file)"; done
 	exit $$(cat $(STATUS_FILES) | sort -n | tail -1)
 
@@ -314,6 +328,7 @@ include flow/handoff.mk
 include flow/vtx_limit.mk
 include flow/recovery.mk
 include flow/two_lanes.mk
+include flow/commit_status.mk
 
 # RELEASE 1.1: VERTEX RECORD LIMIT
 # The change is an ECO on release 1.0's routed database after the leakage pass. Its RTL, model, bench and
@@ -350,9 +365,12 @@ vtx-limit-frozen: eco-vtx-limit
 	diff signoff/$(TOP)_vtx_limit.frozen.toml $(ECO_BUILD)/frozen_except.toml
 
 # The hand-off views of every release.
-handoff: handoff-views eco-vtx-limit power-recovery two-lanes-handoff two-lanes-spares-handoff
+handoff: handoff-views eco-vtx-limit power-recovery two-lanes-handoff two-lanes-spares-handoff commit-status \
+	two-lanes-commit-status
 	$(ECO_MAKE) handoff-views
 	$(REC_MAKE) handoff-views
+	$(CS_MAKE) handoff-views
+	$(TWO_CS_MAKE) handoff-views
 
 # RELEASE 1.2: POWER AND AREA RECOVERY
 # The pass runs on release 1.1's final database in a build folder of its own, and the same eco, finish

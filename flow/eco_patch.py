@@ -642,6 +642,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=16)
     parser.add_argument("--clean", type=int, default=3, help="clean checks in a row that pass a patch")
+    parser.add_argument("--renames", default=None, help="routed registers to take their patched names, one pair a line")
+    parser.add_argument("--unmatched", default=None,
+                        help="pattern of routed instances with no counterpart in the patched netlist (spare cells)")
     parser.add_argument("--rare", type=float, default=0.004,
                         help="share of vectors that each value of a reused net must reach")
     arguments = parser.parse_args()
@@ -679,8 +682,44 @@ def main():
         return {name: cell for name, (cell, pins) in netlist.instances.items()
                 if cell in models and models[cell].kind in ("flop", "clock_gate", "macro")}
 
+    # Synthesis names a flop after its register and its own type ($_DFF_P_, $_DFFE_PP_), so a register whose
+    # enable the change takes away or adds comes back under a new name. A new register whose stem is that of
+    # exactly one register missing from the patched netlist is taken as that register.
+    def stem(name):
+        return name.split("$_")[0]
+
+    patched_only = [name for name in registers(patched) if name not in routed.instances]
+    renames = []
+    for name in registers(routed):
+        if name in patched.instances:
+            continue
+        matches = [candidate for candidate in patched_only if stem(candidate) == stem(name)]
+        if len(matches) == 1 and models[patched.instances[matches[0]][0]].kind == "flop":
+            patched.instances[name] = patched.instances.pop(matches[0])
+            patched.order[patched.order.index(matches[0])] = name
+            patched_only.remove(matches[0])
+            renames.append((name, matches[0]))
+            print(f"renamed: {matches[0]} is {name} of the routed netlist")
+    if arguments.renames:
+        with open(arguments.renames, "w") as handle:
+            handle.writelines(f"{old} {new}\n" for old, new in renames)
+    elif renames:
+        raise PatchError("registers change their names, and no --renames file is given")
+
+    # Spare cells stand in the routed netlist alone. They are simulated with the rest, and are neither
+    # compared nor reused.
+    unmatched = set()
+    if arguments.unmatched:
+        unmatched = {name for name in routed.instances if re.match(arguments.unmatched, name)}
+        print(f"unmatched: {len(unmatched)} routed cells match {arguments.unmatched}")
+        if not unmatched:
+            raise PatchError(f"no routed cell matches {arguments.unmatched}")
+        for name in unmatched:
+            if name in patched.instances:
+                raise PatchError(f"{name} matches {arguments.unmatched} but stands in the patched netlist")
+
     patched_registers = registers(patched)
-    routed_registers = registers(routed)
+    routed_registers = {name: cell for name, cell in registers(routed).items() if name not in unmatched}
     missing = sorted(name for name in routed_registers if name not in patched_registers)
     if missing:
         for name in missing[:20]:
@@ -709,7 +748,8 @@ def main():
     for attempt in range(arguments.rounds):
         # CHANGED POINTS
         patched_points = patched_simulation.compare_points(arguments.skip_ports)
-        routed_points = routed_simulation.compare_points(arguments.skip_ports)
+        routed_points = {point: value for point, value in routed_simulation.compare_points(arguments.skip_ports).items()
+                         if point[1] not in unmatched}
         marked = []
         for point, value in patched_points.items():
             if point not in routed_points or not np.array_equal(value, routed_points[point]):

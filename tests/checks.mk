@@ -113,7 +113,8 @@ commit-edge:
 		$(TB)/dvf_commit_edge_tb.sv -G NUM_LANES=$(COMMIT_EDGE_LANES),BENCH,BENCH|CHECKED)
 
 # The bad input is the control unit with both shadows loaded a cycle after the stream start. The bench
-# must then fail at offset 0 of both rows and nowhere else.
+# must then fail at offset 0 of every row, for both tags, and nowhere else.
+COMMIT_EDGE_CASE_FAILS ?= 4
 commit-edge-case:
 	rm -rf $(CHECKS)/late_shadow
 	mkdir -p $(CHECKS)/late_shadow
@@ -123,7 +124,7 @@ commit-edge-case:
 	! $(MAKE) --no-print-directory commit-edge COMMIT_EDGE_RTL=$(CHECKS)/late_shadow COMMIT_EDGE_RUN=$(CHECKS)/commit_edge_case
 	grep -q '^BENCH FAIL: commit at offset +0, tag 0, shadow0 holds none of the sets' $(CHECKS)/commit_edge_case/run.log
 	grep -q '^BENCH FAIL: reset at offset +0, tag 1, shadow1 holds none of the sets' $(CHECKS)/commit_edge_case/run.log
-	[ $$(grep -c '^BENCH FAIL: .* offset' $(CHECKS)/commit_edge_case/run.log) -eq 4 ]
+	[ $$(grep -c '^BENCH FAIL: .* offset' $(CHECKS)/commit_edge_case/run.log) -eq $(COMMIT_EDGE_CASE_FAILS) ]
 	! grep '^BENCH FAIL: .* offset [-+][1-9]' $(CHECKS)/commit_edge_case/run.log
 
 # VT MIX
