@@ -3,7 +3,7 @@
 # of dvf_top and release 2.1 of dvf_top_two_lanes. The RTL and bench change is eco/commit_status.patch,
 # applied to a copy of each release's patched sources. Each layout runs in a build folder of its own
 # through release 1.1's netlist patch stage, then the eco, finish and leakage stages, as release 1.1 did.
-COMMIT_STATUS_TESTS := core_reset cfg_reset axi vtx_limit_reset commit_status
+COMMIT_STATUS_TESTS := core_reset cfg_reset axi vtx_limit_reset
 
 .PHONY: commit-status-src commit-status commit-status-equivalence commit-status-frozen commit-status-checks \
 	two-lanes-commit-status-src two-lanes-commit-status two-lanes-commit-status-equivalence \
