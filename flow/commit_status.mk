@@ -51,13 +51,17 @@ commit-status-checks: commit-status
 		VT_DESIGN=$(CS_BUILD)/leakage.odb VT_STAGE=leakage COMMIT_EDGE_RTL=$(CS_SRC)/rtl COMMIT_EDGE_CASE_FAILS=6
 
 # TWO LANES
-# Release 2.1's spare cells have no counterpart in synthesis, so the patch stage leaves them alone.
+# Release 2.1's spare cells have no counterpart in synthesis, so the patch stage leaves them alone. The
+# patched RTL synthesizes to 826 fewer cells than release 2.0's, so synthesis's hints do not fit the
+# routed netlist, and a proof of the patched database had no answer after 23 minutes. It is left to the
+# proof of the final database (two-lanes-commit-status-equivalence).
 TWO_CS_BUILD ?= $(TWO_BUILD)_commit_status
 TWO_CS_SRC := $(TWO_CS_BUILD)/src
 TWO_CS_RTL = $(TWO_CS_SRC)/rtl/dvf_pkg.sv $(filter-out %/dvf_pkg.sv,$(sort $(wildcard $(TWO_CS_SRC)/rtl/*.sv)))
 TWO_CS_MAKE = $(MAKE) --no-print-directory TOP=$(TWO_TOP) BUILD=$(TWO_CS_BUILD) BASE_BUILD=$(SPARE_REC_BUILD) \
 	ECO_FROM=vtx_limit PATCH_PREFIX=commit_status_ PATCH_UNMATCHED='^spare_' RTL='$(TWO_CS_RTL)' TB=$(TWO_CS_SRC)/tb \
-	XCHECK_BENCH_TESTS='$(COMMIT_STATUS_TESTS)' BUILD_SETTINGS=flow/two_lanes_spares.tcl BASE_SETTINGS=flow/two_lanes.tcl
+	XCHECK_BENCH_TESTS='$(COMMIT_STATUS_TESTS)' BUILD_SETTINGS=flow/two_lanes_spares.tcl BASE_SETTINGS=flow/two_lanes.tcl \
+	PATCH_PROOF=0
 
 # The eco stage mends only endpoints that miss and moves no cell, as release 1.1's did, with the hold
 # margin of release 2.1's eco stage.

@@ -5,6 +5,7 @@
 # own start databases (flow/commit_status.mk).
 BASE_BUILD ?= build/$(TOP)
 PATCH_PREFIX ?= vtx_limit_
+PATCH_PROOF ?= 1
 VTX_LIMIT_FROM := $(BASE_BUILD)/leakage.odb $(BASE_BUILD)/leakage/$(TOP).v $(BASE_BUILD)/scan_chains.txt
 
 # NETLIST PATCH AND PLACEMENT
@@ -12,7 +13,8 @@ VTX_LIMIT_FROM := $(BASE_BUILD)/leakage.odb $(BASE_BUILD)/leakage/$(TOP).v $(BAS
 # The start database holds RVT cells, so every Vt is read. New cells and nets take the change's prefix,
 # and cells of the start that synthesis has no counterpart for (PATCH_UNMATCHED, the spare cells) are left alone.
 # A register that comes back from synthesis under a new name, because the change took its enable away,
-# takes that name once the patch is routed.
+# takes that name once the patch is routed. The patched database is proved equal to the RTL unless
+# PATCH_PROOF is 0, where the proof of the final database stands for it.
 $(eval $(call inputs,vtx_limit,flow/eco_patch.py flow/eco_vtx_limit.tcl flow/eco_rename.tcl $(SETTINGS) $(BUILD)/synth/$(TOP).v $(VTX_LIMIT_FROM),$(BUILD)/synth/$(TOP).v))
 $(BUILD)/vtx_limit.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/vtx_limit.odb: private PIN = taskset -c $(ROUTE_CPUS)
@@ -32,7 +34,7 @@ $(BUILD)/vtx_limit.odb: $(BUILD)/vtx_limit.inputs
 	fi
 	sed -n '1,/^total/p' $(BUILD)/reports/vtx_limit_patch.txt
 	cat $(BUILD)/reports/vtx_limit.txt
-	$(call equivalence_check,$(BUILD)/equivalence_patch,$@)
+	$(if $(filter 1,$(PATCH_PROOF)),$(call equivalence_check,$(BUILD)/equivalence_patch,$@))
 
 .PHONY: vtx-limit-patch
 vtx-limit-patch: $(BUILD)/vtx_limit.odb
