@@ -14,6 +14,21 @@ dvf_top,setup_slack_ns,0.021456
 dvf_top,synth_cells,55500
 dvf_top,timed_endpoints,75545
 dvf_top,wire_length_um,296150
+dvf_top_commit_status,bench_cycles,3191
+dvf_top_commit_status,bench_event_cycles,373
+dvf_top_commit_status,bench_vertex_latency_cycles,431
+dvf_top_commit_status,cell_area_um2,9784.14
+dvf_top_commit_status,core_area_um2,20869.2
+dvf_top_commit_status,die_area_um2,22172.8
+dvf_top_commit_status,excepted_endpoints,0
+dvf_top_commit_status,exceptions,6
+dvf_top_commit_status,hold_slack_ns,0.008861
+dvf_top_commit_status,period_ns,0.924
+dvf_top_commit_status,power_mw,53.343
+dvf_top_commit_status,setup_slack_ns,0.017301
+dvf_top_commit_status,synth_cells,55573
+dvf_top_commit_status,timed_endpoints,75677
+dvf_top_commit_status,wire_length_um,297572
 dvf_top_recovery,bench_cycles,3191
 dvf_top_recovery,bench_event_cycles,373
 dvf_top_recovery,bench_vertex_latency_cycles,431
