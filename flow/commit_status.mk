@@ -88,9 +88,20 @@ two-lanes-commit-status-src: $(TWO_CS_SRC)/design.json
 
 two-lanes-commit-status: two-lanes-spares-recovery two-lanes-commit-status-src
 	$(TWO_CS_MAKE) leakage
+	$(MAKE) --no-print-directory $(TWO_CS_BUILD)/vtx_limit/$(TWO_TOP).v
 
+# The patched netlist before the timing stage, which release 2.2's sign-off takes as its synthesis: the
+# final netlist keeps release 2.0's synthesis, which the patched RTL's own synthesis does not match.
+$(TWO_CS_BUILD)/vtx_limit/$(TWO_TOP).v: $(TWO_CS_BUILD)/vtx_limit.odb
+	BUILD=$(TWO_CS_BUILD) TOP=$(TWO_TOP) $(LAYOUT) flow/patched_netlist.tcl > $(TWO_CS_BUILD)/patched_netlist.log 2>&1 \
+		|| { tail -20 $(TWO_CS_BUILD)/patched_netlist.log; exit 1; }
+
+# The final database against the patched netlist, with the hints of release 2.0's synthesis, whose
+# structure both keep. The patched netlist against the RTL was given no answer (runs/eco_commit_status.rst),
+# and sign-off's rtl check compares the final netlist with the RTL.
 two-lanes-commit-status-equivalence: two-lanes-commit-status
-	$(TWO_CS_MAKE) vtx-limit-equivalence
+	$(TWO_CS_MAKE) vtx-limit-equivalence EQUIVALENCE_REFERENCE=$(TWO_CS_BUILD)/vtx_limit/$(TWO_TOP).v \
+		SYNTH_STAGES=$(SPARE_BUILD)/synth/stages
 
 two-lanes-commit-status-frozen: two-lanes-commit-status
 	python3 flow/frozen_except.py --start $(SPARE_REC_BUILD)/leakage/$(TWO_TOP).def \
