@@ -60,6 +60,22 @@ dvf_top_two_lanes,setup_slack_ns,0.014219
 dvf_top_two_lanes,synth_cells,107965
 dvf_top_two_lanes,timed_endpoints,129959
 dvf_top_two_lanes,wire_length_um,609111
+dvf_top_two_lanes_commit_status,bench_cycles,3129
+dvf_top_two_lanes_commit_status,bench_event_cycles,364
+dvf_top_two_lanes_commit_status,bench_event_tracks,36
+dvf_top_two_lanes_commit_status,bench_vertex_latency_cycles,415
+dvf_top_two_lanes_commit_status,cell_area_um2,18279.7
+dvf_top_two_lanes_commit_status,core_area_um2,36446.7
+dvf_top_two_lanes_commit_status,die_area_um2,38162.7
+dvf_top_two_lanes_commit_status,excepted_endpoints,0
+dvf_top_two_lanes_commit_status,exceptions,6
+dvf_top_two_lanes_commit_status,hold_slack_ns,0.009004
+dvf_top_two_lanes_commit_status,period_ns,0.924
+dvf_top_two_lanes_commit_status,power_mw,89.8444
+dvf_top_two_lanes_commit_status,setup_slack_ns,0.014741
+dvf_top_two_lanes_commit_status,synth_cells,115596
+dvf_top_two_lanes_commit_status,timed_endpoints,130316
+dvf_top_two_lanes_commit_status,wire_length_um,613714
 dvf_top_two_lanes_spares,bench_cycles,3129
 dvf_top_two_lanes_spares,bench_event_cycles,364
 dvf_top_two_lanes_spares,bench_event_tracks,36
