@@ -128,6 +128,12 @@ two-lanes-guard-case: two-lanes-recovery
 two-lanes-unchanged: two-lanes-recovery
 	sha256sum -c runs/release_2_0.sha256
 
+# The same for release 2.1, against its rebuild from a fresh checkout of its release commit, which is the
+# start of release 2.2 (runs/release_2_1.sha256).
+.PHONY: two-lanes-spares-unchanged
+two-lanes-spares-unchanged: two-lanes-spares-recovery
+	sha256sum -c runs/release_2_1.sha256
+
 # The census of the hold buffers in the derivative's database before the pass.
 two-lanes-hold-census: two-lanes
 	$(TWO_MAKE) hold-census CENSUS_BUILD=$(TWO_BUILD)

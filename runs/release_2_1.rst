@@ -308,12 +308,31 @@ scan stitching and the clock-tree stage), and its recovery pass and the stages a
 last change to the recovery pass (``make two-lanes-unchanged``). Both times its final DEF and netlist
 matched runs/release_2_0.sha256.
 
+Fresh checkout of the release commit
+------------------------------------
+
+A clone of commit 3bd5c8d, with build/ an empty folder, HOME an empty folder and no environment but PATH,
+TMPDIR and TERM, ran two makes side by side from 11:51 UTC on 2026-12-23:
+
+- ``make power-recovery THREADS=5 CPUS=0-4 ROUTE_THREADS=5 ROUTE_CPUS=0-4`` built releases 1.0, 1.1 and
+  1.2 from nothing in 22 minutes, and ``sha256sum -c runs/releases_1x.sha256`` found their six final DEFs
+  and netlists equal to the release builds.
+- ``make two-lanes-spares-recovery two-lanes-recovery THREADS=10 CPUS=5-14 ROUTE_THREADS=10
+  ROUTE_CPUS=5-14`` built release 2.1 and then release 2.0 from nothing in 66 minutes, with both
+  equivalence proofs of each giving EQUIVALENT. Release 2.0's final DEF and netlist matched
+  runs/release_2_0.sha256.
+
+Release 2.1's rebuilt layout has the release's 115,567 standard cells, 64.3% RVT and 2.4% SLVT, and
+87.9 uW of TT cell leakage. No sums of the release build were kept, so its final DEF and netlist were not
+compared. Their sums are now in runs/release_2_1.sha256 (``make two-lanes-spares-unchanged``), and this
+rebuild is the start database of release 2.2's ECO (runs/eco_commit_status.rst). The checkout's
+``make signoff`` was not run, because the sign-off runs of releases 1.3 and 2.2 took the machine.
+
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` in a fresh checkout of the release commit was not run. Its builds and five sign-off
-  runs take about four hours on this machine, more than was left after the second recording run. The
-  fresh rebuild of releases 1.0 to 1.2 above is the part that was done.
+- ``make signoff`` in a fresh checkout of the release commit was not run. The checkout's builds were
+  (section "Fresh checkout of the release commit"), but not its five sign-off runs.
 - The first recording run failed the project's hold goal (+7.6 ps at FF, goal +8 ps), which the eco
   stage's 12 ps margin mended. Sign-off reads these layouts' hold 2.4 to 2.6 ps below the flow's figure,
   and nothing in the flow measures that gap.
