@@ -53,8 +53,8 @@ commit-status-checks: commit-status
 # TWO LANES
 # Release 2.1's spare cells have no counterpart in synthesis, so the patch stage leaves them alone. The
 # patched RTL synthesizes to 826 fewer cells than release 2.0's, so synthesis's hints do not fit the
-# routed netlist, and a proof of the patched database had no answer after 23 minutes. It is left to the
-# proof of the final database (two-lanes-commit-status-equivalence).
+# routed netlist, and the check finds no proof of the patched database against the RTL. The patch
+# stage's proof is left out, and the final database is proved against the patched netlist.
 TWO_CS_BUILD ?= $(TWO_BUILD)_commit_status
 TWO_CS_SRC := $(TWO_CS_BUILD)/src
 TWO_CS_RTL = $(TWO_CS_SRC)/rtl/dvf_pkg.sv $(filter-out %/dvf_pkg.sv,$(sort $(wildcard $(TWO_CS_SRC)/rtl/*.sv)))
@@ -97,8 +97,7 @@ $(TWO_CS_BUILD)/vtx_limit/$(TWO_TOP).v: $(TWO_CS_BUILD)/vtx_limit.odb
 		|| { tail -20 $(TWO_CS_BUILD)/patched_netlist.log; exit 1; }
 
 # The final database against the patched netlist, with the hints of release 2.0's synthesis, whose
-# structure both keep. The patched netlist against the RTL was given no answer (runs/eco_commit_status.rst),
-# and sign-off's rtl check compares the final netlist with the RTL.
+# structure both keep. Sign-off's rtl check compares the final netlist with the RTL.
 two-lanes-commit-status-equivalence: two-lanes-commit-status
 	$(TWO_CS_MAKE) vtx-limit-equivalence EQUIVALENCE_REFERENCE=$(TWO_CS_BUILD)/vtx_limit/$(TWO_TOP).v \
 		SYNTH_STAGES=$(SPARE_BUILD)/synth/stages

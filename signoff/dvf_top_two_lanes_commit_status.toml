@@ -5,9 +5,9 @@ patience = 4
 # RELEASE 2.2
 # STATUS bit 0 mended as an ECO on release 2.1's final database. The design is release 2.0's patched copy
 # of the sources with the commit status patch. files.synth is the patched netlist before the timing
-# stage: the final netlist keeps release 2.0's synthesis, and the patched RTL's own synthesis has 826
-# fewer cells, against which equiv left 482 lane registers undecided in the first recording run. rtl
-# proves the final netlist against the patched RTL.
+# stage, because the final netlist keeps release 2.0's synthesis, and equiv cannot match its lane
+# arithmetic with the patched RTL's own synthesis, which has 826 fewer cells. rtl proves the final
+# netlist against the patched RTL.
 [files]
 synth = "build/dvf_top_two_lanes_commit_status/vtx_limit/dvf_top_two_lanes.v"
 def = "build/dvf_top_two_lanes_commit_status/leakage/dvf_top_two_lanes.def"
