@@ -5,8 +5,9 @@ These notes are for the chip that places nine ``dvf_top`` slices, one per phi se
 registers are specified in doc/interface.rst. Unless a figure names another run, it comes from the
 release sign-off run of commit 66dcaa3, recorded in runs/release.rst. Release 1.1 adds the VTX_LIMIT
 register by an ECO on that layout, and its differences are given in a later section. Release 2.0, the
-two-lane dvf_top_two_lanes on its own outline (doc/two_lanes.rst), and release 2.1, the same with spare
-cells for metal-only fixes (doc/spares.rst), have sections of their own.
+two-lane dvf_top_two_lanes on its own outline (doc/two_lanes.rst), release 2.1, the same with spare
+cells for metal-only fixes (doc/spares.rst), and releases 1.3 and 2.2, which mend STATUS on releases 1.2
+and 2.1, have sections of their own.
 
 Outline and pins
 ----------------
@@ -320,6 +321,50 @@ Open for release 2.1:
 - As for release 2.0: the merge unit alone misses 900 ps at its measured input arrival, DRC judges 80 of
   400 windows, LVS traces metal with the SRAMs as black boxes, and power and drop rest on the SRAM
   estimate.
+
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.0 to 1.2, 2.0 and 2.1 carry a fault in STATUS bit 0. After a second commit with no stream
+between, STATUS reads clear although no stream has taken the new set, and any even number of such
+commits reads the same. The committed set itself is right, and the next stream takes the last commit's
+set. Software on these releases must not take a clear STATUS after several commits as a sign that its
+set is in use. Releases 1.3 and 2.2 mend the fault, and STATUS then follows the interface's rule
+(doc/interface.rst, "Configuration and commit"). They replace releases 1.2 and 2.1 in the chip.
+
+Each is an ECO on the final database of the release that it replaces (runs/eco_commit_status.rst).
+Outline, pins, supply straps, clock trees, the spare cells of release 2.1 and every cell but the listed
+exceptions are unchanged, as each ECO's frozen check shows. The one new register (u_control.pending_q) is
+at the end of chain 5 in both, so a test program for the release before must lengthen chain 5 by one
+cycle. Unless a line names another run, the figures come from the release runs of
+signoff/dvf_top_commit_status.toml and signoff/dvf_top_two_lanes_commit_status.toml at commit 30e2199.
+
+===============================  ===================================  ===================================
+Item                             Release 1.3                          Release 2.2
+===============================  ===================================  ===================================
+Start database                   release 1.2's final                  release 2.1's final
+Views, under build/              dvf_top_commit_status/handoff/       dvf_top_two_lanes_commit_status/
+                                                                      handoff/
+Chain 5, core_clk                1,758 flops                          3,056 flops
+Other chains                     as release 1.2                       as release 2.1
+core_clk insertion, SS / FF      221.9 / 128.1 ps                     251.6 / 145.3 ps
+cfg_clk from core_clk, SS / FF   +6.4 / +8.3 ps                       +20.8 / +17.7 ps
+Static drop, VDD / VSS           1.24% / 0.82% (estimates), so the    1.11% / 0.99% (estimates), so the
+                                 chip may drop at most 1.75% / 2.18%  chip may drop at most 1.88% / 2.01%
+Power on the workload, TT        53.34 mW (estimate)                  89.84 mW (estimate)
+Standard cells (Vt check)        59,432                               115,605
+Track input setup, slow view     265.1 ps of 296                      276.4 ps of 296
+trk_ready, slow view             156.6 ps of 296                      180.1 ps of 296
+Vertex outputs, slow view        278.7 ps of 481                      290.2 ps of 481
+AXI inputs / outputs, slow view  550.1 / 487.7 ps of 990              597.5 / 257.0 ps of 990
+===============================  ===================================  ===================================
+
+The insertion figures are the flow's final clock report, and the port figures the arcs of the slow view
+less the tree's delay (``make handoff``). The view names, ports and arcs are those of releases 1.2 and
+2.1, so the chip swaps the views without other change. Only the AXI arcs moved by more than a picosecond
+from the release before: release 1.3's outputs (s_axi_rvalid) by 27.7 ps, and release 2.2's inputs
+(s_axi_araddr) by 47.1 ps and outputs by 22.7 ps. All stay within their budgets, and the cause was not
+traced.
 
 Results and open items of releases 1.0 to 1.2
 ---------------------------------------------

@@ -297,6 +297,80 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 107,965 before scan, 115,567 standard cells
      - die 38,162.7 um^2, power 89.84 mW (est.), drop 1.11% / 0.99% (est.)
 
+   * - `eco_commit_status.rst`_, release 1.3 ECO on release 1.2, first recording run
+     - working tree before adc6668
+     - whole sign-off with --record, SIGNOFF FAIL: design (13 bench runs, at most 12)
+     - +17.3
+     - 0
+     - +8.9 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 59,432 standard cells
+     - 28 other checks passed
+   * - `eco_commit_status.rst`_, release 1.3, recording run
+     - adc6668
+     - whole sign-off with --record, SIGNOFF PASS, 29 passed, own checks passed
+     - +17.3
+     - 0
+     - +8.9 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 59,432 standard cells, 33 added, 8 removed, 0 moved
+     - power 53.34 mW (est.), cell area 9,784.1 um^2, drop 1.24% / 0.82% (est.)
+   * - `eco_commit_status.rst`_, release 2.2 ECO on release 2.1, patched database
+     - 1b7db0a
+     - patch stage, before the timing stage (flow's timing)
+     - -49.2 (244 endpoints)
+     - -2,200.7
+     - +11.7 (FF, flow)
+     - no figure after the incremental steps
+     - 0
+     - 37 cells added, 8 left without loads
+     - setup +10.1 after the timing stage (135 Vt swaps, 8 hold buffers) and the leakage pass
+
+   * - `eco_commit_status.rst`_, release 2.2, recording run
+     - 1b7db0a
+     - whole sign-off with --record, SIGNOFF FAIL: equiv (482 lane registers undecided against the
+       patched RTL's own synthesis), 28 passed, own checks passed
+     - +14.7
+     - 0
+     - +9.0 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 115,605 standard cells, 47 added, 9 removed, 0 moved
+     - power 89.84 mW (est.), cell area 18,279.7 um^2, drop 1.11% / 0.99% (est.)
+   * - `eco_commit_status.rst`_, release 2.2, equiv on the patched netlist
+     - 6c8d9ff
+     - size, design and equiv with --record, 3 passed
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - 115,596 cells in the patched netlist
+     - equiv in 46 s
+
+   * - `eco_commit_status.rst`_, release 1.3, release run
+     - 30e2199
+     - whole sign-off with --release, SIGNOFF PASS, 30 passed
+     - +17.3
+     - 0
+     - +8.9 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 55,573 before scan, 59,432 standard cells
+     - die 22,172.8 um^2, power 53.34 mW (est.), drop 1.24% / 0.82% (est.)
+   * - `eco_commit_status.rst`_, release 2.2, release run
+     - 30e2199
+     - whole sign-off with --release, SIGNOFF PASS, 30 passed
+     - +14.7
+     - 0
+     - +9.0 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 115,596 in the patched netlist, 115,605 standard cells
+     - die 38,162.7 um^2, power 89.84 mW (est.), drop 1.11% / 0.99% (est.)
+
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst
 .. _lane_count.rst: lane_count.rst
@@ -307,5 +381,6 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
 .. _two_lanes_trial.rst: two_lanes_trial.rst
 .. _release_2_0.rst: release_2_0.rst
 .. _release_2_1.rst: release_2_1.rst
+.. _eco_commit_status.rst: eco_commit_status.rst
 
 function.rst records the bench, coverage and mutant runs.
