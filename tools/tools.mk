@@ -38,6 +38,18 @@ define synthesis
 	grep -E '^(cells|registers|area|worst slack)' $(1)/synth.log
 endef
 
+# SYNTHESIS LIKE AN EARLIER RUN
+# $(1) is the output folder, $(2) the choices of the earlier run or nothing, $(3) the settings in the
+# environment and $(4) the sources. The run writes its own choices to $(1)/choices.txt, and the summary
+# lines and the count of operators built as before are printed.
+LIKE_SYNTHESIS = $(PIN) gatesyn tools/like_synth.tcl
+define like_synthesis
+	mkdir -p $(1)
+	$(3) CHOICES_OUT=$(1)/choices.txt $(if $(2),LIKE_CHOICES=$(2)) $(LIKE_SYNTHESIS) $(1) $(4) > $(1)/synth.log 2>&1 \
+		|| { tail -20 $(1)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)|FLOW-063' $(1)/synth.log
+endef
+
 # UNIT SYNTHESIS
 # $(1) is the output folder, $(2) the unit's module, $(3) its parameters, $(4) its constraints and $(5) the
 # sources. Only LVT cells are used. The summary lines are printed, and the run fails on a negative worst
