@@ -52,9 +52,8 @@ commit-status-checks: commit-status
 
 # TWO LANES
 # Release 2.1's spare cells have no counterpart in synthesis, so the patch stage leaves them alone. The
-# patched RTL synthesizes to 826 fewer cells than release 2.0's, so synthesis's hints do not fit the
-# routed netlist, and the check finds no proof of the patched database against the RTL. The patch
-# stage's proof is left out, and the final database is proved against the patched netlist.
+# patch stage's proof is left out, and the final database is proved against the patched RTL with the
+# hints of the synthesis that sign-off takes (make two-lanes-commit-status-equivalence).
 TWO_CS_BUILD ?= $(TWO_BUILD)_commit_status
 TWO_CS_SRC := $(TWO_CS_BUILD)/src
 TWO_CS_RTL = $(TWO_CS_SRC)/rtl/dvf_pkg.sv $(filter-out %/dvf_pkg.sv,$(sort $(wildcard $(TWO_CS_SRC)/rtl/*.sv)))
@@ -86,21 +85,36 @@ $(TWO_CS_SRC)/design.json: $(TWO_CS_BUILD)/src.inputs
 
 two-lanes-commit-status-src: $(TWO_CS_SRC)/design.json
 
+# SYNTHESIS OF THE PATCHED RTL
+# Release 2.0's synthesis runs again and writes down how it built each operator, and its netlist must equal
+# release 2.0's. The patched RTL is then synthesized with those choices, so that its lanes are built as the
+# routed netlist's are. Sign-off takes this netlist as the synthesis of release 2.2.
+TWO_CS_CHOICES := $(TWO_CS_BUILD)/choices
+TWO_CS_SYNTH := $(TWO_CS_BUILD)/synth_like
+TWO_LIKE_SETTINGS = TOP=$(TWO_TOP) SYNTH_DONT_USE='$(TWO_LANES_SYNTH_DONT_USE)'
+
+$(TWO_CS_BUILD)/like.inputs: FORCE $(TWO_SRC)/design.json $(TWO_CS_SRC)/design.json
+	@{ sha256sum $(TWO_RTL) $(TWO_CS_RTL) tools/synth.tcl tools/like_synth.tcl $(SDC); echo '$(LIBERTY)'; \
+		$(TOOL_VERSIONS); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TWO_CS_CHOICES)/$(TWO_TOP).v: $(TWO_CS_BUILD)/like.inputs
+	$(call like_synthesis,$(TWO_CS_CHOICES),,$(TWO_LIKE_SETTINGS),$(TWO_RTL))
+	cmp $@ $(TWO_BUILD)/synth/$(TWO_TOP).v
+
+$(TWO_CS_SYNTH)/$(TWO_TOP).v: $(TWO_CS_CHOICES)/$(TWO_TOP).v
+	$(call like_synthesis,$(TWO_CS_SYNTH),$(TWO_CS_CHOICES)/choices.txt,$(TWO_LIKE_SETTINGS),$(TWO_CS_RTL))
+
+.PHONY: two-lanes-commit-status-synth
+two-lanes-commit-status-synth: two-lanes-synth
+	$(MAKE) --no-print-directory $(TWO_CS_SYNTH)/$(TWO_TOP).v
+
 two-lanes-commit-status: two-lanes-spares-recovery two-lanes-commit-status-src
 	$(TWO_CS_MAKE) leakage
-	$(MAKE) --no-print-directory $(TWO_CS_BUILD)/vtx_limit/$(TWO_TOP).v
+	$(MAKE) --no-print-directory two-lanes-commit-status-synth
 
-# The patched netlist before the timing stage, which release 2.2's sign-off takes as its synthesis: the
-# final netlist keeps release 2.0's synthesis, which the patched RTL's own synthesis does not match.
-$(TWO_CS_BUILD)/vtx_limit/$(TWO_TOP).v: $(TWO_CS_BUILD)/vtx_limit.odb
-	BUILD=$(TWO_CS_BUILD) TOP=$(TWO_TOP) $(LAYOUT) flow/patched_netlist.tcl > $(TWO_CS_BUILD)/patched_netlist.log 2>&1 \
-		|| { tail -20 $(TWO_CS_BUILD)/patched_netlist.log; exit 1; }
-
-# The final database against the patched netlist, with the hints of release 2.0's synthesis, whose
-# structure both keep. Sign-off's rtl check compares the final netlist with the RTL.
 two-lanes-commit-status-equivalence: two-lanes-commit-status
-	$(TWO_CS_MAKE) vtx-limit-equivalence EQUIVALENCE_REFERENCE=$(TWO_CS_BUILD)/vtx_limit/$(TWO_TOP).v \
-		SYNTH_STAGES=$(SPARE_BUILD)/synth/stages
+	$(TWO_CS_MAKE) vtx-limit-equivalence SYNTH_STAGES=$(TWO_CS_SYNTH)/stages
 
 two-lanes-commit-status-frozen: two-lanes-commit-status
 	python3 flow/frozen_except.py --start $(SPARE_REC_BUILD)/leakage/$(TWO_TOP).def \

@@ -73,7 +73,7 @@ dvf_top_two_lanes_commit_status,hold_slack_ns,0.009004
 dvf_top_two_lanes_commit_status,period_ns,0.924
 dvf_top_two_lanes_commit_status,power_mw,89.8444
 dvf_top_two_lanes_commit_status,setup_slack_ns,0.014741
-dvf_top_two_lanes_commit_status,synth_cells,115596
+dvf_top_two_lanes_commit_status,synth_cells,107631
 dvf_top_two_lanes_commit_status,timed_endpoints,130316
 dvf_top_two_lanes_commit_status,wire_length_um,613714
 dvf_top_two_lanes_spares,bench_cycles,3129

@@ -4,12 +4,11 @@ patience = 4
 
 # RELEASE 2.2
 # STATUS bit 0 mended as an ECO on release 2.1's final database. The design is release 2.0's patched copy
-# of the sources with the commit status patch. files.synth is the patched netlist before the timing
-# stage, because the final netlist keeps release 2.0's synthesis, and equiv cannot match its lane
-# arithmetic with the patched RTL's own synthesis, which has 826 fewer cells. rtl proves the final
-# netlist against the patched RTL.
+# of the sources with the commit status patch. files.synth is the patched RTL synthesized with the
+# operator choices of release 2.0's synthesis, whose lanes the final netlist keeps (make
+# two-lanes-commit-status-synth).
 [files]
-synth = "build/dvf_top_two_lanes_commit_status/vtx_limit/dvf_top_two_lanes.v"
+synth = "build/dvf_top_two_lanes_commit_status/synth_like/dvf_top_two_lanes.v"
 def = "build/dvf_top_two_lanes_commit_status/leakage/dvf_top_two_lanes.def"
 gds = "build/dvf_top_two_lanes_commit_status/leakage/dvf_top_two_lanes.gds"
 
