@@ -337,7 +337,8 @@ Outline, pins, supply straps, clock trees, the spare cells of release 2.1 and ev
 exceptions are unchanged, as each ECO's frozen check shows. The one new register (u_control.pending_q) is
 at the end of chain 5 in both, so a test program for the release before must lengthen chain 5 by one
 cycle. Unless a line names another run, the figures come from the release runs of
-signoff/dvf_top_commit_status.toml and signoff/dvf_top_two_lanes_commit_status.toml at commit 30e2199.
+signoff/dvf_top_commit_status.toml at commit 30e2199 and signoff/dvf_top_two_lanes_commit_status.toml at
+commit 99c3325.
 
 ===============================  ===================================  ===================================
 Item                             Release 1.3                          Release 2.2

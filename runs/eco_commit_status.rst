@@ -126,11 +126,12 @@ passed every check but equiv, which compared the final netlist with the patched 
             fail registers: 482 of 21621 registers' next states are undecided: gen_lane[0].u_lane.hx_low_19[18], ...
 
 The final netlist keeps release 2.0's synthesis, and the patched RTL synthesizes to 826 fewer cells, so
-the lanes' multipliers differ in structure. The configuration now takes the patched netlist before the
-timing stage as files.synth, written from the patch stage's database (flow/patched_netlist.tcl). The
-final netlist is proved against the patched RTL by the rtl check, which passed in the same run. A run of
-size, design and equiv on that netlist passed (``equiv 6 of 6 items passed, 46 s``) and renewed
-synth_cells, and the figures of both runs were committed in 1632abc.
+the lanes' arithmetic differs in structure. From commit 6c8d9ff to 30e2199 the configuration took the
+patched netlist before the timing stage as files.synth, written from the patch stage's database, and a
+run of size, design and equiv on it passed (``equiv 6 of 6 items passed, 46 s``). That equiv showed
+only that the timing stage and the leakage pass kept the patched netlist's function, and nothing but the
+rtl check's random runs tied the ECO's netlist to the RTL. Commit 99c3325 replaced it by a synthesis of
+the patched RTL (section "Release 2.2's synthesis for sign-off").
 
 ===============================  ===============  ===============  ===================
 Figure                           Release 2.1      Release 2.2      Goal or limit
@@ -183,7 +184,78 @@ Both release runs ran at commit 30e2199, on the layouts above, one after the oth
     PASS  record       18 of 18 items passed
     SIGNOFF PASS dvf_top_two_lanes_commit_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Their figures equal the recording runs' in every row of the tables above.
+Their figures equal the recording runs' in every row of the tables above. Release 2.2's run at 30e2199
+took the patched netlist as its synthesis, and its release run was made again at commit 99c3325 (section
+"Release 2.2's synthesis for sign-off").
+
+Release 2.2's synthesis for sign-off
+------------------------------------
+
+Synthesis is deterministic, at any thread count, but a small change of the text moves its choices
+throughout the block. A second synthesis of release 2.0's sources gave release 2.0's netlist byte for
+byte, and the patched RTL gave 107,144 cells against 107,969. Synthesis can build the operators of a new
+text as an earlier run wrote them down (``synthesize -like``, tools/README.rst). ``make
+two-lanes-commit-status-synth`` now synthesizes release 2.0's sources again, holds the netlist to release
+2.0's (``cmp``), and synthesizes the patched RTL with that run's choices. Every operator was built as
+before (1,103 of 1,103), with 107,635 cells, and files.synth names that netlist.
+
+=========================================  ==========================  ==========================
+Against the final netlist or database      Own synthesis of the RTL    Synthesis with 2.0's choices
+=========================================  ==========================  ==========================
+Cells of the synthesis (sign-off's count)  107,144 (synth log)         107,631
+Sign-off equiv                             482 of 21,621 registers     6 of 6 items, 173 s
+                                           undecided, 3,132 s
+Flow's proof of the final database         no answer in 90 min         EQUIVALENT, 1.6 min
+against the patched RTL                    (exit 2)
+=========================================  ==========================  ==========================
+
+The flow's proof (``make two-lanes-commit-status-equivalence``) takes the stages of the new synthesis as
+hints. The sign-off run was ``--only size,design,equiv --record`` at commit 99c3325's files, which renewed
+synth_cells in runs/signoff.csv. The layout, the patch stage and the ECO scripts did not change: the
+patch stage still derives the patch from the patched RTL's own synthesis, with its proof left out, since
+the proof of the final database stands for it. The database was rebuilt from nothing in a fresh checkout
+(section "Fresh checkout").
+
+Release 2.2's release run was then made again at commit 99c3325, on that database, beside CI and the
+fresh checkout's builds (116 minutes)::
+
+    signoff run signoff/dvf_top_two_lanes_commit_status.toml --release -j 6
+    PASS  equiv        6 of 6 items passed, 830 s
+    PASS  rtl          7 of 7 items passed, 2245 s
+            note: not a full proof: 1329 of 64991 compare points rest on 20000 random cycles (gen_lane[0].u_lane.hx_high_19[10], ...
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dvf_top_two_lanes_commit_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of release 2.2's table in section "Sign-off" came out the same, so the rebuilt database is
+the one that the earlier runs judged: setup +14.7 ps at SS, hold +25.9 / +9.0 ps at SS / FF, 89.84 mW,
+18,279.7 um^2, 47 cells added, 9 removed and 0 moved, drop 1.11% on VDD. The rtl check still rests 1,329
+lane compare points on its random runs, and the flow's proof above covers them. The own checks passed on
+the same database in the fresh checkout at commit 99c3325 (``make two-lanes-commit-status-checks
+two-lanes-commit-status-equivalence two-lanes-commit-status-frozen two-lanes-commit-status-census``, 8
+minutes): scan shift and capture through all eight chains, the four-state runs, the Vt mix, the clock
+report, the floorplan check, the commit-edge bench and its bad input (6 failures), the proof of the final
+database against the patched RTL (EQUIVALENT), the exceptions list and the spare census (117 whole
+clusters, worst register 17.58 um).
+
+Fresh checkout
+--------------
+
+A clone of commit ed46ef8, with build/ and HOME empty folders and no environment but PATH, TMPDIR and
+TERM, built every release from nothing on 2026-12-23, two makes side by side from 18:02 UTC:
+
+- ``make power-recovery`` on 5 cores built releases 1.0 to 1.2 by 18:57, and ``make commit-status``
+  release 1.3 by 19:06.
+- ``make two-lanes-spares-recovery two-lanes-recovery`` on 9 cores built release 2.1 by 19:12 and release
+  2.0 by 20:34, and ``make two-lanes-commit-status`` on 6 cores built release 2.2 on 2.1's database from
+  19:16 to 19:37.
+
+``sha256sum -c`` found the final DEFs and netlists of releases 1.0 to 2.1 equal to runs/releases_1x.sha256,
+runs/release_2_0.sha256 and runs/release_2_1.sha256, and every equivalence proof of the builds gave
+EQUIVALENT. The clone was then brought to commit 99c3325, whose changes touch none of the layouts' inputs,
+and ``make two-lanes-commit-status-synth`` wrote the synthesis that sign-off takes. Its netlist equals
+the one of the working copy's own run, byte for byte (6 threads against 1).
 
 What failed on the way
 ----------------------
@@ -195,16 +267,16 @@ What failed on the way
 - Before that rename, the equivalence proof of release 1.3's patched database had no answer after 6
   minutes. With the register under its new name it gave EQUIVALENT in under a minute.
 - Release 2.2's patched RTL synthesizes to 107,144 cells against release 2.0's 107,969, with the same
-  registers, so synthesis's hints do not fit the routed netlist, which is release 2.0's synthesis. The
-  proof of the patched database against the patched RTL had no answer after 23 minutes, one with
-  release 2.0's hints was inconclusive, and one with a budget of 90 minutes ended without a proof
-  (exit 2). So the flow proves release 2.2's final database against the patched netlist, and no proof of
-  the flow's own ties the patched netlist to the RTL. Sign-off's rtl check does, with the restructured
-  lane arithmetic resting on its random runs as the check allows.
+  registers, so synthesis's hints did not fit the routed netlist. The proof of the patched database
+  against the patched RTL had no answer after 23 minutes, one with release 2.0's hints was inconclusive,
+  and one with a budget of 90 minutes ended without a proof (exit 2). Sign-off's equiv against that
+  synthesis left 482 lane registers undecided. Both proofs passed once the patched RTL was synthesized
+  with release 2.0's choices (section "Release 2.2's synthesis for sign-off").
 - The plan allowed 20 added cells, for one flop and about five gates. It missed the copied read-data mux.
   The goals are twice the patch's own count, 62 and 74 cells, and were set before either recording run.
 - Release 1.3's first recording run failed one item of the design check: ``fail bench/runs: 13 runs (at
   most 12)``. The new test had been a bench run of its own. It now ends the axi run, and every other
   check of that run passed.
 - Why release 2.2's patched database lost about 60 ps on the stream-start path was not traced.
-- ``make signoff`` in a fresh checkout was not run for releases 1.3 and 2.2.
+- ``make signoff`` from a clean checkout has not passed since release 2.0, so not for releases 2.1, 1.3
+  and 2.2. Their release runs and own checks passed, each on its own.

@@ -371,6 +371,37 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 115,596 in the patched netlist, 115,605 standard cells
      - die 38,162.7 um^2, power 89.84 mW (est.), drop 1.11% / 0.99% (est.)
 
+   * - `eco_commit_status.rst`_, fresh checkout of ed46ef8, all seven releases
+     - ed46ef8
+     - built from nothing (no sign-off); 1.0 to 2.1 equal to their sums
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - no sums kept for 1.3 and 2.2
+     - 2 h 32 min for releases 2.1 and 2.0 on 9 cores, beside the other makes
+   * - `eco_commit_status.rst`_, release 2.2, equiv against the synthesis with release 2.0's choices
+     - 99c3325
+     - size, design and equiv with --record, 3 passed
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - 107,631 cells in the synthesis
+     - equiv in 173 s; the flow's proof against the patched RTL EQUIVALENT
+   * - `eco_commit_status.rst`_, release 2.2, release run
+     - 99c3325
+     - whole sign-off with --release, SIGNOFF PASS, 30 passed, own checks passed
+     - +14.7
+     - 0
+     - +9.0 (FF)
+     - no figure after the incremental steps
+     - 0 (stock rules aside)
+     - 107,631 in the synthesis, 115,605 standard cells
+     - die 38,162.7 um^2, power 89.84 mW (est.), drop 1.11% / 0.99% (est.)
+
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst
 .. _lane_count.rst: lane_count.rst
