@@ -257,6 +257,23 @@ EQUIVALENT. The clone was then brought to commit 99c3325, whose changes touch no
 and ``make two-lanes-commit-status-synth`` wrote the synthesis that sign-off takes. Its netlist equals
 the one of the working copy's own run, byte for byte (6 threads against 1).
 
+``make signoff`` then ran in the clone at commit 99c3325 from 21:17 UTC, with ``THREADS=5 CPUS=0-4
+SIGNOFF_CPUS=0-14 SIGNOFF_JOBS=9 TWO_SIGNOFF_JOBS=8``, its first sign-off beside the end of release
+2.2's release run. It had not ended when this record was committed, since its seven sign-offs take
+longer than the session had left. The three that had ended passed, each with its own checks:
+
+=======  ========================================  ========  ========  =========  ==========  ==========
+Release  Verdict                                   Setup SS  Hold FF   Power      Cell area   Own checks
+=======  ========================================  ========  ========  =========  ==========  ==========
+1.0      SIGNOFF PASS, 28 passed (21:49 UTC)       +21.5 ps  +9.6 ps   55.00 mW   9,984.9     passed
+1.1      SIGNOFF PASS, 29 passed (22:27 UTC)       +21.5 ps  +9.6 ps   55.03 mW   10,001.4    passed
+1.2      SIGNOFF PASS, 29 passed (23:06 UTC)       +17.3 ps  +8.9 ps   53.34 mW   9,781.9     passed
+=======  ========================================  ========  ========  =========  ==========  ==========
+
+The figures equal those of the release records, and power is an estimate. The lock check had nothing to
+compare, since the specification's lock folder is not beside the clone. Releases 2.0, 2.1, 1.3 and 2.2
+were not judged by this run, so it does not count as the sign-off of the design.
+
 What failed on the way
 ----------------------
 
@@ -279,4 +296,5 @@ What failed on the way
   check of that run passed.
 - Why release 2.2's patched database lost about 60 ps on the stream-start path was not traced.
 - ``make signoff`` from a clean checkout has not passed since release 2.0, so not for releases 2.1, 1.3
-  and 2.2. Their release runs and own checks passed, each on its own.
+  and 2.2. Their release runs and own checks passed, each on its own, and the run at commit 99c3325 had
+  passed releases 1.0 to 1.2 when this record was committed (section "Fresh checkout").

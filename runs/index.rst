@@ -401,6 +401,16 @@ unless a column says otherwise. Figures that involve the SRAMs rest on their typ
      - 0 (stock rules aside)
      - 107,631 in the synthesis, 115,605 standard cells
      - die 38,162.7 um^2, power 89.84 mW (est.), drop 1.11% / 0.99% (est.)
+   * - `eco_commit_status.rst`_, make signoff in the fresh checkout
+     - 99c3325
+     - not ended at the commit of this row; 1.0 to 1.2 SIGNOFF PASS (28, 29, 29 passed), own checks passed
+     - +21.5, +21.5, +17.3
+     - 0
+     - +9.6, +9.6, +8.9 (FF)
+     - 0 for 1.0 to 1.2
+     - 0 (stock rules aside)
+     - 62,113, 62,222, 59,407 standard cells
+     - 2.0, 2.1, 1.3 and 2.2 not judged by this run
 
 .. _eco_vtx_limit.rst: eco_vtx_limit.rst
 .. _power_recovery.rst: power_recovery.rst
